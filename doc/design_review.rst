@@ -1,0 +1,85 @@
+Garcinia-NTT design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+Each finding below names its failing case, the fix taken, and the test or run
+that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Full buffer (256 columns, B = 32) with a pair-major walk keeps both
+       banks of a pair busy from cycle 11 to 63, while the drain needs all 16
+       banks every 16 beats. A cycle model gave 72.8 to 81.6 cycles per
+       block against 64.
+     - high
+     - Column blocks are walked outside pairs within a rank, so every bank is
+       read once and written once in 16 cycles and drain and refill finish
+       in about half the compute time.
+     - Workload run at 256 and 8 columns with the throughput goal, schedule
+       model
+   * - With the ascending pair order, rank-3 write-backs of one buffer meet
+       rank-0 reads of the next on one bank (bank 10 at cycle 78 after a
+       B = 1 buffer), and a drain could read rows before their last
+       write-back.
+     - high
+     - Rank 0 uses the pair order 0, 1, 3, 2, 4, 5, 6, 7. A buffer with B = 1
+       inserts 3 idle cycles at each rank boundary. Drain starts after the
+       last write-back.
+     - RTL assertions on every bank port, schedule model, bench runs of
+       one-group setups back to back and of mixed column counts
+   * - Two lanes take the eight columns of a word over four cycles, so a
+       7-stage lane writes back 13 cycles after the read.
+     - medium
+     - Four lanes are the design point. A 2-lane build needs a lane of at
+       most 6 stages and is made only if 4 lanes exceed sign-off capacity.
+     - Trial synthesis record, loop assertion
+   * - With out_ready only sampled into a flop, the output register can't
+       know at an edge whether its beat was taken, so a beat is duplicated
+       or lost, or valid must drop after every beat.
+     - medium
+     - out_ready drives the output register's load enable directly, with a
+       skid entry behind it, on a budget of 388 ps.
+     - Bench runs with random out_ready, checking every beat once and in
+       order
+   * - Shift holds the SRAM enables off, but a capture cycle runs functional
+       logic from scanned-in state and can write a table word, which reset
+       does not repair.
+     - medium
+     - Enables stay forced off in shift. The specification states that a
+       scan session leaves tables and banks undefined and the host reloads
+       the tables.
+     - Scan shift simulation checking that every SRAM enable stays low,
+       interface section Scan
+   * - Eight banks and four channels in one row need 298 to 314 um, but 62%
+       utilization at 1.3:1 gives a core near 280 to 285 um wide.
+     - high
+     - Three bank pairs along each long edge and two pairs upright in the
+       central band, west and east of the lanes.
+     - Floorplan script and the floorplan target check in CI
+   * - From the northwest corner to the far banks is about 265 um of trunk
+       and 230 um of tree, which RVT buffers and an ICGx1 take about 410 to
+       460 ps to cover at SS.
+     - high
+     - SLVT clock buffers and gates, a trunk on M6 and M7 with a
+       double-width rule, kept out of the Vt swap.
+     - Own insertion and skew script on the final layout over all sinks,
+       SRAM clock pins included
+   * - The cell limit of 170,000 lets a netlist of up to 255,000 cells pass
+       the size check, beyond what sign-off can run here, and no limit
+       bounds clock latency or skew.
+     - medium
+     - No change to the limits. The first synthesis is held to the machine's
+       capacity by the lanes rule, and the project's own clock script
+       measures latency and skew over every sink.
+     - Trial synthesis record, own clock script

@@ -1,0 +1,240 @@
+Garcinia-NTT interface
+======================
+
+Garcinia-NTT takes groups of 16 rows from the memory fabric on a 256-bit
+valid/ready stream, applies one radix-16 pass of a number-theoretic transform
+over the BabyBear field to every column, and returns the rows on a second
+256-bit stream, to the fabric or to the Merkle hash engine. This page gives
+what is seen at the ports. The arithmetic and the internal schedule are in the
+Garcinia-NTT specification.
+
+Ports
+-----
+
+All ports are synchronous to the rising edge of ``clk``. Every input is
+sampled by a flip-flop at the pin and every output comes from a flip-flop,
+except ``out_ready``, which drives the load enable of the egress register
+directly.
+
+================  =====  =====  =============================================
+Port              Dir    Width  Meaning
+================  =====  =====  =============================================
+clk               in     1      core clock, 678 ps
+rst_n             in     1      synchronous reset, active low
+in_valid          in     1      ingress beat valid
+in_ready          out    1      ingress beat accepted when both are high
+in_type           in     1      0 data, 1 configuration
+in_data           in     256    beat payload
+in_error          out    1      sticky protocol error, cleared by reset
+out_valid         out    1      egress beat valid
+out_ready         in     1      egress beat taken when both are high
+out_data          out    256    eight columns of one row
+out_dest          out    1      1 hash engine (final pass), 0 fabric
+out_last          out    1      last beat of a group
+scan_en           in     1      scan shift enable, 0 in functional mode
+scan_in           in     20     scan chain inputs
+scan_out          out    20     scan chain outputs
+================  =====  =====  =============================================
+
+A beat is transferred at a rising edge where valid and ready are both high.
+A sender must not withdraw or change a beat that is valid and not yet taken.
+The block follows the same rule on the egress side.
+
+Elements
+--------
+
+An element is a 32-bit word in Montgomery form, ``x * 2^32 mod p`` with
+``p = 0x78000001``. Every element that the block emits is in ``[0, p)``.
+Elements that the host sends must also be in ``[0, p)``; the result of any
+other value is undefined. Column ``c`` of a beat (0 to 7) is in bits
+``32c+31 .. 32c``.
+
+Configuration beats
+-------------------
+
+A beat with ``in_type = 1`` is a configuration beat. Bits 3 to 0 give the
+operation. Fields not listed are ignored.
+
+Pass setup (operation 0)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+=========  =======================  =========================================
+Bits       Field                    Values
+=========  =======================  =========================================
+3:0        operation                0
+7:4        ``log16_length``         2 to 5 (length N = 16^log16_length)
+8          ``inverse``              0 forward, 1 inverse
+20:16      ``column_blocks_m1``     column count C = 8 * (value + 1)
+26:24      ``pass_index``           0 to log16_length - 1
+47:32      ``first_group``          index of the first group that follows
+80:64      ``group_count``          number of groups that follow, at least 1
+=========  =======================  =========================================
+
+A setup is valid when ``log16_length`` is 2 to 5, ``pass_index`` is below
+``log16_length``, ``group_count`` is at least 1, and ``first_group +
+group_count`` is at most N/16. A valid setup applies to the next
+``group_count`` groups, which take the indices ``first_group``,
+``first_group + 1`` and so on. It replaces any earlier setup, including one
+whose groups have not all arrived.
+
+Table write (operation 1)
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=========  ================  ==============================================
+Bits       Field             Values
+=========  ================  ==============================================
+3:0        operation         1
+4          ``table``         0 low table, 1 high table
+15:8       ``word``          word address, 0 to 255
+255:128    ``entries``       four elements, entry e in bits 128+32e+31 .. 128+32e
+=========  ================  ==============================================
+
+Word ``a`` of the low table holds ``w^k`` for ``k = 4a`` to ``4a+3``, and
+word ``a`` of the high table holds ``w^(1024k)`` for the same ``k``, where
+``w`` is the primitive 2^20-th root of unity that the host has chosen, all in
+Montgomery form. The host loads all 512 words once after power-up and again
+after any scan session. The tables keep their contents through reset.
+
+Data beats
+----------
+
+A beat with ``in_type = 0`` is a data beat. A group of C columns arrives row
+by row, rows 0 to 15, each row as C/8 beats in ascending column order. The
+first beat of row q carries columns 0 to 7 of row q. A group is complete after
+16 * C/8 beats.
+
+Row q of group g in pass s of a transform of length N holds, in each column,
+the element at index
+
+``i(g, q) = b * (N / 16^s) + j + q * (N / 16^(s+1))``, with
+``g = b * (N / 16^(s+1)) + j`` and ``0 <= j < N / 16^(s+1)``.
+
+Egress beats
+------------
+
+The engine returns each group it received, in the order received, as soon as
+it has been computed. A group of C columns leaves as C/8 column blocks in
+ascending order, and each block as 16 beats, one row per beat, in bit-reversed
+row order: beat m of a block carries row ``q = bitrev4(m)``, so the rows come
+as 0, 8, 4, 12, 2, 10, 6, 14, 1, 9, 5, 13, 3, 11, 7, 15.
+
+==========  =================================================================
+Field       Value
+==========  =================================================================
+out_data    columns 8k to 8k+7 of row q after the pass, for block k
+out_dest    1 if the group's setup had ``pass_index = log16_length - 1``
+out_last    1 on the last beat of the group's last block
+==========  =================================================================
+
+The fabric stores each returned row in place: beat m of group g goes back to
+element index ``i(g, bitrev4(m))``. After the final pass, element index i
+holds ``X[bitrev_L(i)]``, where L = log2 N and X is the transform. Beat m of
+final group g therefore carries ``X[m * N/16 + bitrev_(L-4)(g)]``. For
+example, with N = 256, beat 1 of group 1 carries X[24].
+
+The forward direction computes ``X[k] = sum x[i] * w_N^(i*k)`` with
+``w_N = w^(2^20 / N)``. The inverse direction computes
+``x[i] = N^-1 * sum X[k] * w_N^(-i*k)`` from input in natural order, with the
+same output placement. To invert a forward result, the host first returns it
+to natural order.
+
+Hash-engine pin order
+^^^^^^^^^^^^^^^^^^^^^
+
+The egress pins lie on the middle of the east edge, from north to south:
+``out_valid``, ``out_ready``, ``out_last``, ``out_dest``, then
+``out_data[255]`` down to ``out_data[0]``. The ingress pins lie on the middle
+of the west edge, from north to south: ``in_valid``, ``in_ready``,
+``in_type``, ``in_error``, then ``in_data[255]`` down to ``in_data[0]``.
+``clk`` is at the northwest corner, ``rst_n``, ``scan_en`` and ``scan_in`` on
+the north edge, and ``scan_out`` on the south edge.
+
+Buffers and ordering
+--------------------
+
+The engine has two buffers of 256 columns. A buffer takes floor(256/C) whole
+groups of one setup. It is closed for compute when it is full, when the last
+group of its setup has arrived, or when a pass setup or table write arrives
+after some of its groups. Buffers are computed and returned in the order they
+were filled.
+
+The outcomes where two requests meet on one resource:
+
+==================================  =========================================
+Case                                Outcome
+==================================  =========================================
+Compute, drain and fill at a bank   compute first, then drain, then fill; a
+                                    waiting drain or fill takes a later cycle
+                                    and only its timing is seen at the ports
+Drain and refill of one buffer      the buffer is refilled only after its
+                                    last word has been read for egress
+Table write against twiddle reads   the write waits, with ``in_ready`` low,
+                                    until every buffer closed before it has
+                                    finished compute; groups before the write
+                                    use the old values, groups after it the
+                                    new ones
+Pass setup against buffers          a setup closes the buffer being filled
+                                    and is taken at once; every closed buffer
+                                    keeps the setup that it was filled under
+Configuration inside a group        dropped, ``in_error`` set; the group goes
+                                    on and completes
+Data beyond the group count         dropped, ``in_error`` set (also data
+                                    before the first valid setup)
+Invalid setup or operation          dropped, ``in_error`` set; the earlier
+                                    setup stays in force
+Two errors in one beat              one error, ``in_error`` is a flag
+==================================  =========================================
+
+A dropped beat is still taken (``in_valid`` and ``in_ready`` both high).
+
+Throughput
+----------
+
+A buffer of B column blocks takes 64B cycles of compute, one 16-row, 8-column
+block every 64 cycles. While one buffer is computed, the other is drained
+(16B egress beats) and then refilled (16B ingress beats). Full throughput
+therefore needs the drain and the refill together to fit in 64B cycles less
+the pipeline latency of about 30 cycles. With ports that move one beat every
+cycle this holds with half of the compute time to spare. A fabric that moves
+one beat every two cycles on each port leaves no margin and falls short by
+the latency at every buffer, so the sustained rate that the block needs on
+each port is at least one beat every two cycles, in bursts of 16B beats, with
+ready and valid high most of that time.
+
+Reset
+-----
+
+``rst_n`` is sampled by a flip-flop at the pin and reaches the control logic
+one cycle later. Its minimum length is 4 cycles (four rising edges that
+sample it low). Number the edges so that edge L is the first to sample
+``rst_n`` low and edge H the first to sample it high again.
+
+=======================================  ====================================
+Edges                                    What is seen
+=======================================  ====================================
+L and L+1                                transfers may still complete; an
+                                         ingress beat taken there is
+                                         discarded, an egress beat taken
+                                         there counts as delivered
+L+2 up to H+2                            no transfer completes:
+                                         ``in_ready = 0`` and
+                                         ``out_valid = 0`` after edge L+1
+after edge L+2                           ``in_error = 0``
+after edge H+2                           ``in_ready`` may rise; it is high
+                                         after edge H+3 at the latest
+=======================================  ====================================
+
+After reset no setup is in force and both buffers are empty. The tables and
+the bank contents are kept. Every group in flight is lost. A beat offered in
+the first cycle after reset is taken as soon as ``in_ready`` rises.
+
+Scan
+----
+
+In shift mode ``scan_en = 1`` and ``clk`` runs at 5 ns. The 20 chains run
+from ``scan_in[n]`` to ``scan_out[n]``. Every memory enable is held off while
+``scan_en`` is high, so shift never writes a table or bank, but capture cycles
+run functional logic from scanned state and can. A scan session therefore
+leaves both tables and all bank contents undefined. The host resets the block
+and reloads the tables afterwards. In functional mode ``scan_en`` is 0 and
+``scan_out`` has no meaning.

@@ -1,0 +1,247 @@
+Garcinia-NTT specification
+==========================
+
+Garcinia-NTT is one engine of a STARK prover accelerator. It takes groups of
+16 rows from the memory fabric, each row holding up to 256 columns with one
+polynomial per column, and returns each group transformed by one radix-16
+pass of a number-theoretic transform over the BabyBear field. A transform of
+length 2^8, 2^12, 2^16 or 2^20 takes 2 to 5 passes, and the fabric keeps the
+data between passes. Four radix-2 lanes share one twiddle per cycle, so every
+column of a batch sees the same twiddles. The final pass goes to the Merkle
+hash engine on the east side.
+
+The engine is hardened flat on ASAP7 at 678 ps (1.475 GHz at SS, 0.63 V,
+100 C). What is seen at the ports is given in the Garcinia-NTT interface.
+
+Arithmetic
+----------
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Modulus p                      2^31 - 2^27 + 1 = 0x78000001
+Element                        32 bits, Montgomery form x * 2^32 mod p, in [0, p)
+Montgomery product             MontMul(a, b) = a * b * 2^-32 mod p
+-p^-1 mod 2^32                 0x77FFFFFF
+Root w                         a primitive 2^20-th root of unity, chosen by the
+                               host (the model takes 31^((p-1)/2^20))
+Forward butterfly              (a, b) -> (a + b, (a - b) * w)
+Inverse butterfly              (a, b) -> ((a + b) / 2, (a - b) * w / 2)
+Halving                        x / 2 = x >> 1 if x is even, else (x + p) >> 1
+=============================  ==============================================
+
+Because p has three set bits, the reduction multiplies by constants with
+shifts and adds, and only the 31 x 31 product needs a real multiplier.
+Halving works unchanged in Montgomery form. Every result is fully reduced, so
+any correct implementation is bit-exact to the model.
+
+Groups and passes
+-----------------
+
+Pass s of a transform of length N = 16^P (s = 0 first) takes group
+``g = b * N/16^(s+1) + j`` as the 16 elements
+
+``i(g, q) = b * N/16^s + j + q * N/16^(s+1)``, q = 0 .. 15,
+
+for every column. Rank r (0 to 3) pairs row q with row q + 2^(3-r) for every
+q whose bit 3-r is 0. This is radix-2 decimation in frequency, four stages at
+a time. The twiddle of a pair, as a power of w, is
+
+``E = 2^(20 - log2 N) * 2^(4s + r) * (j + (q mod 2^(3-r)) * N/16^(s+1)) mod 2^20``
+
+and ``E' = (2^20 - E) mod 2^20`` in the inverse direction. The low table
+holds w^k and the high table w^(1024k) for k = 0 .. 1023, so the twiddle is
+``MontMul(low[E mod 1024], high[E >> 10])``. In the inverse direction every
+rank halves both outputs, so a transform of P passes is scaled by 16^-P =
+N^-1.
+
+The fabric stores every returned row in place. After the final pass, element
+index i holds ``X[bitrev_L(i)]``, with L = log2 N. For N = 256 and
+group 1 of the final pass, the beats carry X[8], X[24], X[40] and so on up to
+X[248], because beat m carries row ``bitrev4(m)`` and element
+``16 + bitrev4(m)`` holds ``X[bitrev_8(16 + bitrev4(m))] = X[16m + 8]``.
+
+Buffers
+-------
+
+Each of the 16 banks holds one row. A bank word is 256 bits, eight columns
+of one row, and the 64 words form two buffers of 32 words, each holding 256
+columns. A buffer takes floor(256/C) whole groups of C columns, so small
+groups share a buffer and large ones fill it alone. Block k of a buffer (its
+word k) belongs to the group ``first + floor(8k / C)``.
+
+A buffer goes through the states empty, filling, closed, compute, drain, and
+empty again. While one buffer is computed, the other is drained to the
+emitter and then refilled from ingress. A buffer is refilled only after its
+drain has read every word, and drained only after its last write-back. It is
+closed when it is full, when the last group of its setup has arrived, or when
+a pass setup or a table write arrives after some of its groups.
+
+Compute schedule
+----------------
+
+Every cycle the crossbar reads one 256-bit word and writes one. Within a
+rank the sequencer walks the buffer's column blocks in order, and for each
+block issues the eight pairs, two cycles each. The upper row's word is read
+in the first cycle and the lower row's in the second. The lanes take columns
+0 to 3 and then 4 to 7. Results are assembled into whole words, because the
+banks have no write mask, and written back upper word first.
+
+============  ================================================================
+Rank          Pair order (upper row, lower row)
+============  ================================================================
+0             (0,8) (1,9) (3,11) (2,10) (4,12) (5,13) (6,14) (7,15)
+1             (0,4) (1,5) (2,6) (3,7) (8,12) (9,13) (10,14) (11,15)
+2             (0,2) (1,3) (4,6) (5,7) (8,10) (9,11) (12,14) (13,15)
+3             (0,1) (2,3) (4,5) (6,7) (8,9) (10,11) (12,13) (14,15)
+============  ================================================================
+
+A bank is read once and written once in every 16 cycles of compute, and fill
+and drain use the other 14. Compute has priority at every bank port, then
+drain, then fill.
+
+Loop pipeline
+^^^^^^^^^^^^^
+
+Edges are counted from the rising edge at which the bank samples the upper
+word's address.
+
+=======  =====================================================================
+Edge     Event
+=======  =====================================================================
+0        bank samples the upper word's address
+1        upper word registered after the read mux, bank samples the lower
+         word's address
+2        lower word registered
+3        sum, difference and halving of columns 0 to 3 registered
+4        the same for columns 4 to 7
+4..9     product (3 stages), reduction (2) and correction (1) of columns 0
+         to 3, one edge later for columns 4 to 7
+10       upper word complete in the assembly register
+11       bank samples the upper word's write
+12       bank samples the lower word's write, also 11 edges after its read
+=======  =====================================================================
+
+The loop from read to write-back is 11 cycles, against the limit of 12. The
+schedule relies on this fixed latency, so compute never stalls inside a
+buffer. Any change to the loop length means rerunning the schedule model
+(``model/schedule_model.py``).
+
+Rank and buffer boundaries
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Rank r+1 reads rows that rank r wrote. For a buffer of B column blocks a row
+is read again at least 16B - 14 cycles after its read in the rank before, so
+with B >= 2 and a loop of 11 no row is read before its write-back. Rank 0
+uses the order 0, 1, 3, 2, 4, 5, 6, 7 because the ascending order makes the
+next buffer's first reads meet the last write-backs of the buffer before on
+one bank. A buffer with a single column block (B = 1) inserts 3 idle cycles
+at each rank boundary.
+
+A buffer's compute starts either in the cycle directly after the last read of
+the buffer before (gap 0), or, when it is not closed by then, only once the
+last write-back of the buffer before has been issued (gap of 12 cycles or
+more). A start one or two cycles late would read rows 9 and 11 (gap 1) or
+row 8 (gap 2) in the cycles of their write-backs, and a bank port can serve
+only one of them. The schedule model checks every gap from 0 to 16 for all
+consecutive buffers with B from 1 to 32 and shows which collide.
+
+Twiddles
+^^^^^^^^
+
+The twiddle unit runs ahead of the bank reads by its own fixed latency and
+delivers one twiddle every two cycles to a broadcast register that feeds all
+four lanes. A table write is held at the head of ingress until every buffer
+closed before it has finished compute, twiddle reads included. Groups that
+arrived before the write therefore use the old table, and groups after it
+the new one, as a host that follows stream order expects.
+
+Throughput
+----------
+
+A buffer of B column blocks takes 64B cycles of compute, one 16-row,
+8-column block every 64 cycles (256/LANES). The other buffer must be drained
+(16B beats) and refilled (16B beats) within that time, less the pipeline
+latency of about 30 cycles between the last read of one buffer and the first
+drain read. Refill cannot closely follow drain, because fill goes row by row
+and drain goes column block by column block, so the two run one after the
+other. The ports must therefore move 32B beats in at most 64B - 30 cycles.
+
+==================================  ========  ========  ====================
+Port rate (each direction)          B = 32    B = 1     Cycles per block
+==================================  ========  ========  ====================
+one beat every cycle                1,024     32        64 (compute bound)
+one beat every two cycles           2,048     64        about 65 to 94
+one beat every four cycles          4,096     128       96 to 128
+==================================  ========  ========  ====================
+
+The cycle counts are those of drain and refill for one buffer. The fabric
+must sustain at least one beat every two cycles on each port, in bursts of
+16B beats, and one beat a cycle leaves half the compute time to spare.
+
+Units
+-----
+
+=================  ==========================================================
+Module             Contents
+=================  ==========================================================
+garcinia_ntt       instances and wiring only
+ntt_ingress        port registers, input FIFO, beat decode, pass setup,
+                   table writes, fill addressing, buffer states, error flag
+ntt_bank (x16)     fakeram7_64x256 wrapper, port select between compute,
+                   fill and drain
+ntt_crossbar       16:1 read mux to the operand registers, write assembly
+                   registers, write bus
+ntt_sequencer      rank, pair and block counters, bank addresses, twiddle
+                   exponents
+ntt_lane (x4)      add, subtract and halve, Montgomery multiply
+ntt_mont_mul       pipelined 31 x 31 product, reduction and correction
+ntt_twiddle        exponent to address, two fakeram_256x128 tables,
+                   combining multiply, broadcast register
+ntt_emitter        16:1 drain mux, bit-reversed row order, register stages,
+                   skid entry, tags
+ntt_clock_gate     wrapper of ICGx1_ASAP7_75t_SL
+=================  ==========================================================
+
+LANES is the sizing parameter and 4 is the design point. A 2-lane build
+would feed the eight columns of a word over four cycles and needs a lane of at
+most 6 stages to keep the loop within 12 cycles, so it is built only if 4
+lanes exceed what sign-off can run (about 110,000 synthesized cells).
+
+Clocks, reset and modes
+-----------------------
+
+There is one clock, ``clk``, entering at the northwest corner, with two
+modes. In ``func`` it runs at 678 ps with 20 ps setup and 8 ps hold
+uncertainty. In ``shift`` the same pin runs at 5 ns with ``scan_en`` held at
+1. Capture runs in ``func``. There are no timing exceptions in either mode.
+
+``rst_n`` is synchronous and active low. It is registered at the pin and
+then once more in each unit before it reaches the control registers. The
+datapath registers are not reset, and the SRAM contents survive reset. The
+minimum reset length is 4 cycles. Two cycles carry the reset to the control
+registers, one clears them, and the fourth covers the in_ready register,
+which is held low until the reset has left the pipeline. Outstanding bank
+writes are dropped because their valid bits are control registers.
+
+Scan uses 20 chains stitched by location after placement. Every SRAM enable
+is forced off while ``scan_en`` is high, so shift never writes a macro.
+Capture cycles can, so a scan session leaves the tables and banks undefined
+and the host reloads the tables afterwards.
+
+Port budgets
+------------
+
+=====================  ===========  ==========================================
+Ports                  func         Reason
+=====================  ===========  ==========================================
+in_* (in_ready too)    340 ps       the fabric router is far
+out_* (out_ready too)  270 ps       the hash engine abuts
+other ports            340 ps
+every port in shift    2.5 ns       half the 5 ns period
+=====================  ===========  ==========================================
+
+Every port is registered at the edge except ``out_ready``, which drives the
+load enable of the emitter's output register, because a sender must know in
+the same cycle whether its beat was taken. That path has
+678 - 270 - 20 = 388 ps to reach about 260 enables at the east edge.
