@@ -4,3 +4,6 @@
 SIMULATE        = poppy sim
 SIMULATE_FLAGS  = --threads 4
 SIMULATE_SEED   = --seed
+
+include tools/layout.mk
+include tools/synthesis.mk
