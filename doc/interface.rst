@@ -186,6 +186,14 @@ Two errors in one beat              one error, ``in_error`` is a flag
 ==================================  =========================================
 
 A dropped beat is still taken (``in_valid`` and ``in_ready`` both high).
+``in_error`` is 0 up to and including the edge that takes the first faulty
+beat, and 1 no later than 4 edges after it. A faulty beat that waits in the
+input queue behind a table write is judged when the write has been applied.
+``in_data`` and ``in_type`` are ignored while ``in_valid`` is low.
+
+When nothing is queued and no buffer is closed or in compute, ``in_ready`` is
+1. It falls only while the input queue is full, which happens when both
+buffers are busy or a table write is waiting.
 
 Throughput
 ----------
@@ -224,7 +232,8 @@ after edge H+2                           ``in_ready`` may rise; it is high
                                          after edge H+3 at the latest
 =======================================  ====================================
 
-After reset no setup is in force and both buffers are empty. The tables and
+After reset no setup is in force, both buffers are empty, and a table write
+that was still waiting is dropped. The tables and
 the bank contents are kept. Every group in flight is lost. A beat offered in
 the first cycle after reset is taken as soon as ``in_ready`` rises.
 

@@ -136,7 +136,7 @@ with B >= 2 and a loop of 11 no row is read before its write-back. Rank 0
 uses the order 0, 1, 3, 2, 4, 5, 6, 7 because the ascending order makes the
 next buffer's first reads meet the last write-backs of the buffer before on
 one bank. A buffer with a single column block (B = 1) inserts 3 idle cycles
-at each rank boundary.
+at each rank boundary. With a loop of L cycles it would need L - 8.
 
 A buffer's compute starts either in the cycle directly after the last read of
 the buffer before (gap 0), or, when it is not closed by then, only once the
@@ -144,7 +144,8 @@ last write-back of the buffer before has been issued (gap of 12 cycles or
 more). A start one or two cycles late would read rows 9 and 11 (gap 1) or
 row 8 (gap 2) in the cycles of their write-backs, and a bank port can serve
 only one of them. The schedule model checks every gap from 0 to 16 for all
-consecutive buffers with B from 1 to 32 and shows which collide.
+pairs of consecutive buffers with B from 1 to 32. Gaps 0 and 3 to 16 are
+clean, and gaps 1 and 2 collide for every pair.
 
 Twiddles
 ^^^^^^^^
@@ -160,24 +161,29 @@ Throughput
 ----------
 
 A buffer of B column blocks takes 64B cycles of compute, one 16-row,
-8-column block every 64 cycles (256/LANES). The other buffer must be drained
-(16B beats) and refilled (16B beats) within that time, less the pipeline
-latency of about 30 cycles between the last read of one buffer and the first
-drain read. Refill cannot closely follow drain, because fill goes row by row
-and drain goes column block by column block, so the two run one after the
-other. The ports must therefore move 32B beats in at most 64B - 30 cycles.
+8-column block every 64 cycles (256/LANES). A buffer with one block takes 73,
+because of its 9 idle cycles. The other buffer must be drained (16B beats)
+and refilled (16B beats) within the compute time, less the pipeline latency
+between the last read of one buffer and its first drain read. Refill cannot
+closely follow drain, because fill goes row by row and drain goes column
+block by column block, so the two run one after the other and the ports must
+move 32B beats in a little less than 64B cycles.
 
-==================================  ========  ========  ====================
-Port rate (each direction)          B = 32    B = 1     Cycles per block
-==================================  ========  ========  ====================
-one beat every cycle                1,024     32        64 (compute bound)
-one beat every two cycles           2,048     64        about 65 to 94
-one beat every four cycles          4,096     128       96 to 128
-==================================  ========  ========  ====================
+The schedule model gives these steady-state figures, in cycles per 16 x 8
+block, with a loop of 11:
 
-The cycle counts are those of drain and refill for one buffer. The fabric
-must sustain at least one beat every two cycles on each port, in bursts of
-16B beats, and one beat a cycle leaves half the compute time to spare.
+=========================  =====================  ==========================
+Buffer                     one beat every cycle   one beat every two cycles
+=========================  =====================  ==========================
+B = 32, one group of 256   64.0                   67.6
+B = 32, 32 groups of 8     64.0                   66.4
+B = 1, one group of 8      73.0                   79.3
+=========================  =====================  ==========================
+
+The fabric must therefore run each port at close to one beat a cycle during
+a buffer's drain and refill. At one beat every two cycles the engine falls
+short by the latency at every buffer, and at one beat every four cycles it
+gives 96 cycles per block or more.
 
 Units
 -----
