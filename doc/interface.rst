@@ -89,6 +89,10 @@ Bits       Field             Values
 255:128    ``entries``       four elements, entry e in bits 128+32e+31 .. 128+32e
 =========  ================  ==============================================
 
+A table write taken while no buffer is closed or in compute is in force at
+most 8 cycles after the edge that takes it. A reset inside that time may drop
+it.
+
 Word ``a`` of the low table holds ``w^k`` for ``k = 4a`` to ``4a+3``, and
 word ``a`` of the high table holds ``w^(1024k)`` for the same ``k``, where
 ``w`` is the primitive 2^20-th root of unity that the host has chosen, all in

@@ -10,7 +10,7 @@ module garcinia_ntt_tb;
   localparam int ERROR_LIMIT = 20;
 
   // Device ports
-  logic clk;
+  logic clk = 1'b0;
   logic rst_n;
   logic in_valid;
   logic in_ready;
@@ -642,9 +642,11 @@ module garcinia_ntt_tb;
     out_stall_max = stall_max;
   endtask
 
+  // A taken table write is in force at most 8 cycles later when no buffer is busy.
   task automatic load_tables();
     push_tables();
     wait_drained(4000);
+    run_cycles(10);
   endtask
 
   // Sustained workload: full buffers at 256 and at 8 columns, measured in steady state
