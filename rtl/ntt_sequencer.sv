@@ -39,7 +39,7 @@ module ntt_sequencer (
   localparam logic [1:0] COMPUTE = 2'd2;
   localparam logic [1:0] COMPUTED = 2'd3;
 
-  // Twiddle lead over the bank issue, and the read to write-back loop
+  // Twiddle look-ahead over the bank issue, and the read to write-back loop
   localparam int READ_DELAY = 7;
   localparam int LOOP = 11;
   localparam int PIPE = READ_DELAY + LOOP;
