@@ -83,3 +83,56 @@ First review
        capacity by the lanes rule, and the project's own clock script
        measures latency and skew over every sink.
      - Trial synthesis record, own clock script
+
+Second review
+-------------
+
+Four more cases were found by reading the plan and the requirements. Each
+was settled in the specification before the RTL was written, and each has a
+test or model run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A buffer whose compute starts one or two cycles after the last read
+       of the buffer before, because ingress closed it late, reads rows 9
+       and 11 (gap 1) or row 8 (gap 2) in the cycles of their write-backs.
+       Full-rate tests start with gap 0 and pass.
+     - high
+     - A buffer starts with gap 0 or only after the last write-back of the
+       buffer before (gap 12 or more). The schedule model shows gaps 0 and
+       3 to 16 clean and 1 and 2 colliding for every pair of buffers.
+     - Schedule model over every gap from 0 to 16, RTL assertion that no
+       bank port sees two accesses in one cycle, bench runs with random
+       ingress gaps and one-group setups
+   * - A table write between groups of one buffer is applied at once, so
+       the groups before it are computed with the new twiddles.
+     - high
+     - A table write closes the buffer being filled and waits until every
+       buffer closed before it has finished compute. Groups before the
+       write use the old table and groups after it the new one.
+     - Bench run ``tables`` (writes during compute, a reload with another
+       root and back), stream model
+   * - With ports moving one beat every four cycles, fill, compute and
+       drain of a full buffer take 2,048 cycles each, so two buffers give
+       at best 96 cycles per block.
+     - medium
+     - The specification states that drain and refill of one buffer must
+       fit in its partner's compute time, which needs close to one beat a
+       cycle on each port during those bursts, and gives the figures.
+     - Schedule model (64.0 cycles per block at one beat a cycle, 66.4 to
+       67.6 at one beat every two), workload run at full rate
+   * - The order in which the fabric stores intermediate beats was open,
+       so beat 1 of final group 1 at N = 256 could be X[24] or X[17], and
+       a fabric and hash engine that read the plan differently disagree.
+     - medium
+     - The interface fixes in-place storage: beat m of group g goes back to
+       element i(g, bitrev4(m)), and after the final pass element i holds
+       X[bitrev_L(i)].
+     - Bench runs ``multipass`` (forward and inverse at 2^8 and 2^12 against
+       a direct NTT), model self-test at 2^8, 2^12 and 2^16
