@@ -1,0 +1,106 @@
+# Garcinia-NTT: synthesis, layout and checks
+
+include tools/tools.mk
+-include mk/*.mk
+
+PYTHON     ?= python3
+THREADS    ?= 4
+SYNTH_DIR  ?= build/synth
+LAYOUT_DIR ?= build/layout
+NETLIST    ?= $(SYNTH_DIR)/garcinia_ntt.v
+SDC        ?= constraints/flow.sdc
+VIEWER     ?= openroad
+
+export LAYOUT_DIR THREADS NETLIST SDC
+
+.PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := all
+
+all: place picture check-floorplan
+
+# Content keys
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each key holds the hash of the stage's inputs and scripts, the previous
+# key and the tool command given as the argument. It is rewritten only when
+# that hash changes, so a build folder restored beside a fresh checkout is
+# taken as current.
+define update_key
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# Synthesis
+RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f 2>/dev/null))
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+synth: $(SYNTH_DIR)/garcinia_ntt.v
+
+$(SYNTH_DIR)/synth.key: rtl/files.f $(RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl) FORCE
+	$(call update_key,$(SYNTHESIZE))
+
+$(SYNTH_DIR)/garcinia_ntt.v: $(SYNTH_DIR)/synth.key
+	$(SYNTHESIZE) $(SYNTH_DIR) constraints/func.sdc
+
+# Layout stages
+SETUP := flow/setup.tcl
+
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@echo "layout $(1)"
+	@$(LAYOUT) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
+	@$(PYTHON) flow/vt_mix.py $(LAYOUT_DIR)/$(2).def > $(LAYOUT_DIR)/reports/$(2).vt.rpt
+	@cat $(LAYOUT_DIR)/reports/$(2).vt.rpt
+endef
+
+$(LAYOUT_DIR)/1_floorplan.key: $(NETLIST) $(SDC_FILES) $(SETUP) flow/floorplan.tcl FORCE
+	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.key
+	$(call run_stage,floorplan,1_floorplan)
+
+$(LAYOUT_DIR)/2_pdn.key: $(LAYOUT_DIR)/1_floorplan.key $(SETUP) flow/pdn.tcl FORCE
+	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.key | $(LAYOUT_DIR)/1_floorplan.odb
+	$(call run_stage,pdn,2_pdn)
+
+$(LAYOUT_DIR)/3_scan.key: $(LAYOUT_DIR)/2_pdn.key $(SETUP) flow/scan_swap.tcl FORCE
+	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.key | $(LAYOUT_DIR)/2_pdn.odb
+	$(call run_stage,scan_swap,3_scan)
+
+$(LAYOUT_DIR)/4_place.key: $(LAYOUT_DIR)/3_scan.key $(SETUP) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.key | $(LAYOUT_DIR)/3_scan.odb
+	$(call run_stage,place,4_place)
+	@cat $(LAYOUT_DIR)/reports/place.rpt
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+scan: $(LAYOUT_DIR)/3_scan.odb
+place: $(LAYOUT_DIR)/4_place.odb
+
+# Reports and checks
+picture: runs/placed.png
+
+$(LAYOUT_DIR)/picture.key: $(LAYOUT_DIR)/4_place.key flow/picture.tcl FORCE
+	$(call update_key,$(VIEWER))
+
+runs/placed.png: $(LAYOUT_DIR)/picture.key | $(LAYOUT_DIR)/4_place.odb
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_DIR))/4_place.def PICTURE=$(CURDIR)/$@ \
+	  $(VIEWER) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+
+check-floorplan: $(LAYOUT_DIR)/4_place.odb
+	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/4_place.def
+
+vt-mix: $(LAYOUT_DIR)/4_place.odb
+	@$(PYTHON) flow/vt_mix.py $(LAYOUT_DIR)/[0-9]_*.def
+
+early: $(LAYOUT_DIR)/4_place.odb
+	signoff run signoff/garcinia_ntt.toml --early $(LAYOUT_DIR)/4_place.def
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff

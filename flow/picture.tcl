@@ -1,0 +1,23 @@
+# Picture of the placed design, drawn from its DEF
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro {fakeram7_64x256 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only, since the grid would hide them. The display
+# controls work only inside the viewer, which draws offscreen here.
+gui::show [join [list \
+  {gui::set_display_controls "Layers/*" visible false} \
+  {gui::set_display_controls "Instances/*" visible true} \
+  {gui::set_display_controls "Nets/*" visible false} \
+  {gui::set_display_controls "Instances/Physical/*" visible false} \
+  {gui::set_display_controls "Misc/Instances/names" visible false} \
+  {gui::set_display_controls "Heat Maps/Placement Density" visible true} \
+  "save_image -width 800 $::env(PICTURE)" \
+  exit] "\n"] false
