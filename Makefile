@@ -13,7 +13,8 @@ VIEWER     ?= openroad
 
 export LAYOUT_DIR THREADS NETLIST SDC
 
-.PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE
+.PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
+	ci function-checks place-gate
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -100,7 +101,20 @@ vt-mix: $(LAYOUT_DIR)/4_place.odb
 	@$(PYTHON) flow/vt_mix.py $(LAYOUT_DIR)/[0-9]_*.def
 
 early: $(LAYOUT_DIR)/4_place.odb
-	signoff run signoff/garcinia_ntt.toml --early $(LAYOUT_DIR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def
+
+place-gate: $(LAYOUT_DIR)/4_place.odb
+	$(PYTHON) flow/slack_gate.py place $(LAYOUT_DIR)/reports/place.rpt
+
+# Continuous integration
+# Sign-off's function group on the RTL, the models and unit benches, then the
+# flow at full size as far as it goes, with the early sign-off on its DEF.
+SIGNOFF_CONFIG ?= signoff/garcinia_ntt.toml
+
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+
+ci: model schedule unit function-checks place check-floorplan place-gate early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff
