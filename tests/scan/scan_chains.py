@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""Traces the scan chains of a netlist and writes the shift bench's chain map."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "netlist"))
+from netlist import Netlist  # noqa: E402
+
+CHAINS = 20
+SCAN_FLOP = re.compile(r"SDF")
+BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7")
+INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7")
+LATCH = re.compile(r"DLL\w*_ASAP7")
+CLOCK_GATE = re.compile(r"ICG\w*_ASAP7")
+
+
+class Chain:
+    def __init__(self, index):
+        self.index = index
+        self.flops = []
+        self.inverting = 0
+        self.source = None
+        self.fault = None
+
+
+# Walks back from scan_out[n] to a port. Scan flops count as stages and
+# invert, because the kit's SDFH cells have only QN.
+def trace(netlist, index):
+    chain = Chain(index)
+    net = "scan_out[%d]" % index
+    seen = set()
+    while True:
+        if net in netlist.inputs:
+            chain.source = net
+            break
+        if net not in netlist.driver:
+            chain.fault = "net %s has no driver" % net
+            break
+        instance, pin = netlist.driver[net]
+        if instance.name in seen:
+            chain.fault = "loop at %s" % instance.name
+            break
+        seen.add(instance.name)
+        if SCAN_FLOP.match(instance.cell):
+            chain.flops.append(instance.name)
+            chain.inverting += pin == "QN"
+            net = instance.pins.get("SI")
+        elif BUFFER.match(instance.cell):
+            net = instance.pins.get("A")
+        elif INVERTER.match(instance.cell):
+            chain.inverting += 1
+            net = instance.pins.get("A")
+        elif LATCH.match(instance.cell):
+            net = instance.pins.get("D")
+        else:
+            chain.fault = "passes through %s (%s)" % (instance.name, instance.cell)
+            break
+        if not isinstance(net, str):
+            chain.fault = "%s has no scan input" % instance.name
+            break
+    chain.flops.reverse()
+    if chain.fault is None and chain.source != "scan_in[%d]" % index:
+        chain.fault = "starts at %s" % chain.source
+    return chain
+
+
+# True when the net is scan_en itself or reaches it through buffers only
+def on_scan_enable(netlist, net):
+    for _ in range(16):
+        if net == "scan_en":
+            return True
+        driver = netlist.driver.get(net)
+        if driver is None or not BUFFER.match(driver[0].cell):
+            return False
+        net = driver[0].pins.get("A")
+    return False
+
+
+def read_report(path):
+    lengths = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 3 and fields[0].isdigit() and fields[1].isdigit():
+                lengths[int(fields[0])] = int(fields[1])
+    return lengths
+
+
+def write_map(path, lengths, inverted):
+    with open(path, "w") as handle:
+        handle.write("// Chain map of the netlist under test\n`timescale 1ns/1ps\n\n")
+        handle.write("package scan_chain_map;\n")
+        handle.write("  localparam int CHAINS = %d;\n" % len(lengths))
+        handle.write("  localparam int LENGTH [CHAINS] = '{%s};\n" % ", ".join(map(str, lengths)))
+        handle.write("  localparam bit INVERTED [CHAINS] = '{%s};\n" % ", ".join("1'b%d" % bit for bit in inverted))
+        handle.write("  localparam int LONGEST = %d;\n" % max(lengths))
+        handle.write("endpackage\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--map", required=True, help="SystemVerilog chain map to write")
+    parser.add_argument("--report", help="chain report of the layout to compare against")
+    arguments = parser.parse_args()
+
+    netlist = Netlist(arguments.netlist)
+    faults = []
+
+    # Chains
+    chains = [trace(netlist, index) for index in range(CHAINS)]
+    for chain in chains:
+        if chain.fault:
+            faults.append("chain %d: %s" % (chain.index, chain.fault))
+    on_chains = [name for chain in chains for name in chain.flops]
+    scan_flops = [instance for instance in netlist.instances.values() if SCAN_FLOP.match(instance.cell)]
+    if len(set(on_chains)) != len(on_chains):
+        faults.append("a scan flop sits on two chains")
+    if len(on_chains) != len(scan_flops):
+        faults.append("%d scan flops, %d of them on chains" % (len(scan_flops), len(on_chains)))
+
+    # Scan enable
+    loose = [instance.name for instance in netlist.instances.values()
+             if (SCAN_FLOP.match(instance.cell) or CLOCK_GATE.match(instance.cell))
+             and not on_scan_enable(netlist, instance.pins.get("SE"))]
+    if loose:
+        faults.append("%d SE pins not driven by scan_en, first %s" % (len(loose), loose[0]))
+
+    # Lengths
+    lengths = [len(chain.flops) for chain in chains]
+    if max(lengths) - min(lengths) > 1:
+        faults.append("chains unbalanced, %d to %d flops" % (min(lengths), max(lengths)))
+    print("chains %d, scan flops %d, lengths %d to %d, inverting chains %d"
+          % (CHAINS, len(scan_flops), min(lengths), max(lengths), sum(chain.inverting % 2 for chain in chains)))
+
+    # The report gives what the layout stitched, so the simulation expects
+    # that length even where the netlist disagrees.
+    if arguments.report and os.path.exists(arguments.report):
+        reported = read_report(arguments.report)
+        for chain in chains:
+            if reported.get(chain.index) != len(chain.flops):
+                faults.append("chain %d: %d flops in the netlist, %s in the chain report"
+                              % (chain.index, len(chain.flops), reported.get(chain.index)))
+        lengths = [reported.get(index, length) for index, length in enumerate(lengths)]
+
+    # A broken chain is expected to invert once per flop, as a whole one does
+    inverted = [length % 2 if chain.fault else chain.inverting % 2 for chain, length in zip(chains, lengths)]
+    write_map(arguments.map, lengths, inverted)
+    for fault in faults:
+        print("FAULT " + fault)
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()
