@@ -4,7 +4,7 @@ include tools/tools.mk
 -include mk/*.mk
 
 PYTHON     ?= python3
-THREADS    ?= 4
+THREADS    ?= 8
 SYNTH_DIR  ?= build/synth
 LAYOUT_DIR ?= build/layout
 NETLIST    ?= $(SYNTH_DIR)/garcinia_ntt.v
@@ -14,7 +14,7 @@ VIEWER     ?= openroad
 export LAYOUT_DIR THREADS NETLIST SDC
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
-	ci function-checks place-gate
+	ci function-checks place-gate cts route finish gds clock-report
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -77,6 +77,45 @@ $(LAYOUT_DIR)/4_place.key: $(LAYOUT_DIR)/3_scan.key $(SETUP) flow/place.tcl flow
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.key | $(LAYOUT_DIR)/3_scan.odb
 	$(call run_stage,place,4_place)
 	@cat $(LAYOUT_DIR)/reports/place.rpt
+
+# Clock tree, routing, finishing
+$(LAYOUT_DIR)/5_cts.key: $(LAYOUT_DIR)/4_place.key $(SETUP) flow/cts.tcl FORCE
+	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.key | $(LAYOUT_DIR)/4_place.odb
+	$(call run_stage,cts,5_cts)
+	@cat $(LAYOUT_DIR)/reports/cts_timing.rpt
+
+$(LAYOUT_DIR)/7_route.key: $(LAYOUT_DIR)/5_cts.key $(SETUP) flow/route.tcl FORCE
+	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.key | $(LAYOUT_DIR)/5_cts.odb
+	$(call run_stage,route,7_route)
+	@cat $(LAYOUT_DIR)/reports/global_route.rpt $(LAYOUT_DIR)/reports/route.rpt
+
+$(LAYOUT_DIR)/8_final.key: $(LAYOUT_DIR)/7_route.key $(SETUP) flow/finish.tcl FORCE
+	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.key | $(LAYOUT_DIR)/7_route.odb
+	$(call run_stage,finish,8_final)
+	@cat $(LAYOUT_DIR)/reports/final.rpt
+
+# GDS (KLayout's Python module; plain python3 has it too)
+$(LAYOUT_DIR)/gds.key: $(LAYOUT_DIR)/8_final.key flow/gds.py FORCE
+	$(call update_key,$(PYTHON))
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.key | $(LAYOUT_DIR)/8_final.odb
+	$(PYTHON) flow/gds.py $(LAYOUT_DIR)/8_final.def $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+# Own clock measurement, every corner, fails on insertion > 380 ps or skew > 60 ps
+clock-report: $(LAYOUT_DIR)/8_final.odb
+	@status=0; for corner in slow fast typical; do \
+	  CORNER=$$corner SDC=constraints/func.sdc $(LAYOUT) flow/clock_report.tcl \
+	    > $(LAYOUT_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
+	  sed -n '1,8p' $(LAYOUT_DIR)/reports/clock_$$corner.rpt; \
+	done; exit $$status
+
+cts: $(LAYOUT_DIR)/5_cts.odb
+route: $(LAYOUT_DIR)/7_route.odb
+finish: $(LAYOUT_DIR)/8_final.odb
+gds: $(LAYOUT_DIR)/final.gds
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
