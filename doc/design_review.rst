@@ -136,3 +136,50 @@ test or model run on the design as it stands.
        X[bitrev_L(i)].
      - Bench runs ``multipass`` (forward and inverse at 2^8 and 2^12 against
        a direct NTT), model self-test at 2^8, 2^12 and 2^16
+
+Floorplan change
+----------------
+
+The first detailed layouts changed the plan's floorplan. The change was
+reviewed again against the requirements by working cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Mirrored bank pairs in the edge rows put the pins of two banks (about
+       1,040 wires) into one 12 um channel. The global route of the placed
+       design failed with 525 gcell edges short of tracks and a peak of 165%
+       at the channel mouths.
+     - high
+     - Every bank of an edge row faces east, so each of the six gaps of
+       11.8 um is the channel of one bank. The global route of the same
+       netlist then completed.
+     - ``runs/floorplan_channels.rst``, floorplan target check
+   * - The twiddle tables stand back to back in the band's middle column,
+       84 of its 114 um tall. At a cut through them the band offers about
+       2,535 horizontal tracks, and at least 2,572 nets crossed it, most of
+       them bank read data on their way to flat 16:1 muxes.
+     - medium
+     - The crossbar and the drain mux reduce the eight banks on each side
+       to one word before it crosses, in mux modules that synthesis keeps
+       whole.
+     - Detailed route of the full design (runs table)
+   * - Rounding each edge-row origin down left the whole remainder in the
+       last channel, 12.16 um against the plan's 8 to 12 um, and the target
+       check did not test the last channel.
+     - low
+     - Each origin is rounded on its own, and the check holds the last
+       channel to the range too.
+     - Floorplan target check
+   * - ``clk``, ``rst_n`` and ``scan_en`` stand on the north edge over bank
+       0, about 50 um from the nearest row, so their first registers are not
+       at the pins.
+     - low
+     - No change. The clock must enter at the northwest corner, and
+       ``rst_n`` and ``scan_en`` keep over 300 ps of slack on that distance.
+     - Sign-off timing of both modes

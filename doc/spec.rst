@@ -251,3 +251,66 @@ Every port is registered at the edge except ``out_ready``, which drives the
 load enable of the emitter's output register, because a sender must know in
 the same cycle whether its beat was taken. That path has
 678 - 270 - 20 = 388 ps to reach about 260 enables at the east edge.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized cell area at 62% utilization with
+an aspect of 1.3:1, long axis east-west. With 7,083 um2 of cells and
+27,707 um2 of macros (16 banks of 33.25 x 46.8 um and two tables of
+16.72 x 84 um) the core is 270.1 x 207.9 um, and the outline is fixed at RTL
+freeze.
+
+Six banks stand along the north edge (rows 0 to 5, west to east) and six
+along the south edge (rows 8 to 13). All of them have their pins east, so
+every gap between two banks is the pin channel of exactly one bank:
+(270.1 - 6 x 33.25) / 6 = 11.8 um. The plan had mirrored pairs sharing one
+channel, but a channel with the pins of two banks (about 1,040 wires)
+overflowed the global route at its mouths. The north row is flipped so that
+every bank's clock pin faces the band. Between the rows lies a band of
+114 um. Banks 6 and 7 stand upright at its west end and banks 14 and 15 at
+its east end, stacked with their pins toward the lanes. The two twiddle
+tables stand back to back at the centre of the band. The ingress logic
+fills the strip west of the band pair and the emitter the strip east of it.
+
+The crossbar reduces the eight banks on each side of the centre (rows 0 to
+2, 6 to 10 in the west and 3 to 5, 11 to 15 in the east) to one word before
+it crosses the tables, and the emitter's drain mux does the same. Those
+muxes are kept whole in synthesis so that the placer keeps them beside their
+banks.
+
+Ingress pins lie on the middle of the west edge and egress pins on the
+middle of the east edge, in the order that the interface gives. ``clk``,
+``rst_n``, ``scan_en`` and ``scan_in`` are on the north edge, with ``clk``
+at the northwest corner, and ``scan_out`` on the south edge. The three
+single pins stand over bank 0 and reach the band on M5 and above.
+
+Power grid
+^^^^^^^^^^
+
+M1 and M2 rails follow the rows. M5 and M6 straps on a 5.4 um pitch reach
+the banks' M4 stripes through macro grids, M7 straps on a 20 um pitch join M6
+to M8, and the mesh is on M8 and M9 at a 20 um pitch. Signals stay on M1 to
+M7. For static IR drop the supply is taken from VDD and VSS bumps of 16 um on
+a 50 um pitch over the block, each feeding the M9 straps under it.
+
+Clock tree
+^^^^^^^^^^
+
+The clock enters at the northwest corner. A buffer at the pin drives a trunk
+on M6 and M7, drawn 0.16 um wide with doubled spacing, to a root buffer at
+the centre of the sinks, and the tree is built from there with a skew bound
+of 30 ps. Clock buffers and clock gates are SLVT and stay out of every later
+Vt swap. The 18 SRAM clock pins hang on the register tree. Insertion delay
+is at most 380 ps and skew at most 60 ps at every corner, over every
+register and SRAM clock pin (``flow/clock_report.tcl``).
+
+Timing exceptions
+-----------------
+
+There are none in the sign-off constraints of either mode. The layout flow
+alone times ``scan_en`` as a multicycle path of four cycles for setup,
+because it is held at 0 in functional mode and has half of the 5 ns shift
+period. Four functional cycles leave 2,712 - 340 = 2,372 ps after its
+budget, which is less than the 2,500 ps that shift mode allows, so the flow's
+bound is the tighter one and sign-off times shift mode itself.

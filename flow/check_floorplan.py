@@ -91,7 +91,7 @@ def check_macros(design, sizes, placed):
             ahead = [b[1] - pin_x if side == "east" else pin_x - b[3] for o, b in boxes.items()
                      if o != name and abs(b[2] - ly) < 1e-6 and (b[1] >= ux if side == "east" else b[3] <= lx)]
             gap = min(ahead) if ahead else core[2] - pin_x if side == "east" else pin_x - core[0]
-            widest = CHANNEL[1] if ahead else float("inf")
+            widest = CHANNEL[1]
             neighbours = [o for o, b in boxes.items() if o != name and abs(b[2] - ly) < 1e-6
                           and abs((b[1] if pin_edge(b[5]) == "west" else b[3]) - pin_x) <= CHANNEL[1]]
             expect(CHANNEL[0] <= gap <= widest and not neighbours,

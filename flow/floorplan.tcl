@@ -113,9 +113,10 @@ lassign [master_size fakeram_256x128] table_width table_height
 # Banks 0 to 5 stand along the north edge and 8 to 13 along the south
 # edge, all with their pins east, so every gap between banks is the channel
 # of exactly one bank (about 520 pins). Two banks' pins in one 12 um
-# channel overflowed the global route at the channel mouths. Origins round
-# down, so no channel is wider than row_gap. The north row
-# is flipped in y so that every bank's clock pin lies on the band side.
+# channel overflowed the global route at the channel mouths. Each origin is
+# rounded to the grid on its own, so the rounding does not pile up in the
+# last channel. The north row is flipped in y so that every bank's clock pin
+# lies on the band side.
 set row_gap [expr {($core_width - 6 * $bank_width) / 6}]
 if {$row_gap < 8.0 || $row_gap > 12.0} {
   error "edge row channels of [format %.2f $row_gap] um are outside 8 to 12 um"
@@ -123,10 +124,9 @@ if {$row_gap < 8.0 || $row_gap > 12.0} {
 set north_y [expr {$core_uy - $bank_height}]
 set south_y $core_ly
 foreach {y orient first} [list $north_y R180 0 $south_y MY 8] {
-  set x $core_lx
   for {set i 0} {$i < 6} {incr i} {
-    set x [put_macro [bank [expr {$first + $i}]] $x $y $orient]
-    set x [expr {floor(($x + $bank_width + $row_gap) / $snap_x) * $snap_x}]
+    set x [expr {$core_lx + round($i * ($bank_width + $row_gap) / $snap_x) * $snap_x}]
+    put_macro [bank [expr {$first + $i}]] $x $y $orient
   }
 }
 

@@ -3,6 +3,7 @@ rtl/ntt_reset_sync.sv
 rtl/ntt_mont_mul.sv
 rtl/ntt_lane.sv
 rtl/ntt_table.sv
+rtl/ntt_row_mux.sv
 rtl/ntt_twiddle.sv
 rtl/ntt_bank.sv
 rtl/ntt_crossbar.sv

@@ -80,7 +80,7 @@ module garcinia_ntt #(
   logic                   table_write_high;
   logic [7:0]             table_write_word;
   logic [127:0]           table_write_entries;
-  logic [31:0]            twiddle;
+  logic [LANES-1:0][31:0] twiddle;
   logic [15:0][255:0]     bank_read_data;
   logic [255:0]           write_bus;
   logic                   lane_valid;
@@ -158,7 +158,9 @@ module garcinia_ntt #(
   );
 
   // Twiddle unit
-  ntt_twiddle u_twiddle (
+  ntt_twiddle #(
+    .LANES (LANES)
+  ) u_twiddle (
     .clk                 (clk),
     .reset_n             (unit_reset_n[TWIDDLE]),
     .scan_en             (scan_en),
@@ -225,7 +227,7 @@ module garcinia_ntt #(
       .inverse   (lane_inverse),
       .upper_in  (lane_upper_in[lane]),
       .lower_in  (lane_lower_in[lane]),
-      .twiddle   (twiddle),
+      .twiddle   (twiddle[lane]),
       .out_valid (),
       .upper_out (lane_upper_out[lane]),
       .lower_out (lane_lower_out[lane])

@@ -54,15 +54,40 @@ module ntt_crossbar #(
   end
 
   // Read mux
-  // The select is one-hot so no row decode sits between its register and the macro outputs.
+  // The banks west of the band's centre (north and south rows 0 to 2 and 8 to
+  // 10, band pair 6 and 7) and those east of it are reduced apart, so one word
+  // from each side crosses the twiddle tables instead of one for every bank.
   logic [255:0] read_word;
 
-  always_comb begin
-    read_word = '0;
-    for (int row = 0; row < 16; row++)
-      if (mux_select[row])
-        read_word |= read_data[row];
-  end
+  logic [7:0]        west_select;
+  logic [7:0]        east_select;
+  logic [7:0][255:0] west_data;
+  logic [7:0][255:0] east_data;
+  logic [255:0]      west_word;
+  logic [255:0]      east_word;
+
+  assign west_select = {mux_select[10:8], mux_select[7:6], mux_select[2:0]};
+  assign east_select = {mux_select[15:11], mux_select[5:3]};
+  assign west_data = {read_data[10:8], read_data[7:6], read_data[2:0]};
+  assign east_data = {read_data[15:11], read_data[5:3]};
+
+  ntt_row_mux #(
+    .ROWS (8)
+  ) u_west_mux (
+    .select (west_select),
+    .data   (west_data),
+    .word   (west_word)
+  );
+
+  ntt_row_mux #(
+    .ROWS (8)
+  ) u_east_mux (
+    .select (east_select),
+    .data   (east_data),
+    .word   (east_word)
+  );
+
+  assign read_word = west_word | east_word;
 
   // Operand registers
   // The lanes read registers only. Each half of a word goes to them in its own cycle, and the

@@ -178,14 +178,38 @@ module ntt_emitter #(
       stage_two_valid <= stage_one_valid;
     end
 
+  // The banks are reduced by side of the band first, as in the crossbar.
   logic [255:0] drain_word;
 
-  always_comb begin
-    drain_word = '0;
-    for (int row = 0; row < 16; row++)
-      if (mux_select[row])
-        drain_word |= read_data[row];
-  end
+  logic [7:0]        west_select;
+  logic [7:0]        east_select;
+  logic [7:0][255:0] west_data;
+  logic [7:0][255:0] east_data;
+  logic [255:0]      west_word;
+  logic [255:0]      east_word;
+
+  assign west_select = {mux_select[10:8], mux_select[7:6], mux_select[2:0]};
+  assign east_select = {mux_select[15:11], mux_select[5:3]};
+  assign west_data = {read_data[10:8], read_data[7:6], read_data[2:0]};
+  assign east_data = {read_data[15:11], read_data[5:3]};
+
+  ntt_row_mux #(
+    .ROWS (8)
+  ) u_west_mux (
+    .select (west_select),
+    .data   (west_data),
+    .word   (west_word)
+  );
+
+  ntt_row_mux #(
+    .ROWS (8)
+  ) u_east_mux (
+    .select (east_select),
+    .data   (east_data),
+    .word   (east_word)
+  );
+
+  assign drain_word = west_word | east_word;
 
   always_ff @(posedge stage_one_clk) begin
     stage_one_data <= drain_word;

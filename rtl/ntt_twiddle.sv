@@ -2,7 +2,9 @@
 // An exponent E reads the low table at E mod 1024 and the high table at E >> 10, and the
 // product of the two entries is w^E. Table writes from ingress arrive only while no buffer
 // computes, and a read would win if they ever met.
-module ntt_twiddle (
+module ntt_twiddle #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
@@ -12,7 +14,7 @@ module ntt_twiddle (
   input  logic         table_write_high,
   input  logic [7:0]   table_write_word,
   input  logic [127:0] table_write_entries,
-  output logic [31:0]  twiddle
+  output logic [LANES-1:0][31:0] twiddle
 );
 
   // Table write data
@@ -114,7 +116,9 @@ module ntt_twiddle (
     .product      (product)
   );
 
-  // Broadcast register
+  // Broadcast registers
+  // Every lane gets its own copy, because each twiddle bit fans out to a
+  // column of partial products in every lane and the lanes span the band.
   logic broadcast_clk;
 
   ntt_clock_gate u_broadcast_gate (
@@ -125,6 +129,7 @@ module ntt_twiddle (
   );
 
   always_ff @(posedge broadcast_clk)
-    twiddle <= product;
+    for (int lane = 0; lane < LANES; lane++)
+      twiddle[lane] <= product;
 
 endmodule
