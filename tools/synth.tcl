@@ -47,8 +47,12 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_layout_estimate -figures {leak_price 0.5}
 
 # Units apart, for the table only
+# Otherwise only the bank group muxes stay whole, so that each reduces its
+# banks to one word beside them and the placer can keep it there.
 if {$by_unit} {
   set_keep_hierarchy -all -across
+} else {
+  set_keep_hierarchy ntt_row_mux
 }
 
 # Registers as written
