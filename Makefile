@@ -14,7 +14,7 @@ VIEWER     ?= openroad
 export LAYOUT_DIR THREADS NETLIST SDC
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
-	ci function-checks place-gate cts route finish gds clock-report
+	ci function-checks place-gate cts route finish eco gds clock-report equivalence
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -98,16 +98,23 @@ $(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.key | $(LAYOUT_DIR)/7_route.odb
 	@cat $(LAYOUT_DIR)/reports/final.rpt
 
 # GDS (KLayout's Python module; plain python3 has it too)
-$(LAYOUT_DIR)/gds.key: $(LAYOUT_DIR)/8_final.key flow/gds.py FORCE
+# Timing ECO on the routed database
+$(LAYOUT_DIR)/9_eco.key: $(LAYOUT_DIR)/8_final.key $(SETUP) flow/eco.tcl FORCE
+	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/9_eco.key | $(LAYOUT_DIR)/8_final.odb
+	$(call run_stage,eco,9_eco)
+	@cat $(LAYOUT_DIR)/reports/eco.rpt
+
+$(LAYOUT_DIR)/gds.key: $(LAYOUT_DIR)/9_eco.key flow/gds.py FORCE
 	$(call update_key,$(PYTHON))
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.key | $(LAYOUT_DIR)/8_final.odb
-	$(PYTHON) flow/gds.py $(LAYOUT_DIR)/8_final.def $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.key | $(LAYOUT_DIR)/9_eco.odb
+	$(PYTHON) flow/gds.py $(LAYOUT_DIR)/9_eco.def $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 # Own clock measurement, every corner, fails on insertion > 380 ps or skew > 60 ps
-clock-report: $(LAYOUT_DIR)/8_final.odb
+clock-report: $(LAYOUT_DIR)/9_eco.odb
 	@status=0; for corner in slow fast typical; do \
-	  CORNER=$$corner SDC=constraints/func.sdc $(LAYOUT) flow/clock_report.tcl \
+	  CORNER=$$corner CLOCK_DESIGN=9_eco SDC=constraints/func.sdc $(LAYOUT) flow/clock_report.tcl \
 	    > $(LAYOUT_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
 	  sed -n '1,8p' $(LAYOUT_DIR)/reports/clock_$$corner.rpt; \
 	done; exit $$status
@@ -115,6 +122,7 @@ clock-report: $(LAYOUT_DIR)/8_final.odb
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/7_route.odb
 finish: $(LAYOUT_DIR)/8_final.odb
+eco: $(LAYOUT_DIR)/9_eco.odb
 gds: $(LAYOUT_DIR)/final.gds
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -153,7 +161,10 @@ SIGNOFF_CONFIG ?= signoff/garcinia_ntt.toml
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
-ci: model schedule unit function-checks place check-floorplan place-gate early
+equivalence: $(LAYOUT_DIR)/9_eco.odb
+	$(EQUIVALENCE) $(LAYOUT_DIR)/9_eco.v $(SYNTH_DIR)/hints build/equivalence
+
+ci: model schedule unit function-checks place check-floorplan place-gate early route eco equivalence
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff

@@ -63,11 +63,11 @@ set entry_x [expr {max($pin_x, [microns [$core xMin]] + 2.0)}]
 set entry_y [expr {min($pin_y, [microns [$core yMax]] - 2.0)}]
 
 set entry [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$clock_net getName]] \
-  -location [list $entry_x $entry_y] -buffer_name clock_trunk_entry -net_name clock_root]
+  -location [list $entry_x $entry_y] -buffer_name clock_entry_buffer -net_name clock_trunk_in]
 set entry_inst [$block findInst [get_full_name $entry]]
 set trunk_net [[$entry_inst findITerm Y] getNet]
 set root [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$trunk_net getName]] \
-  -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_trunk]
+  -location [list $root_x $root_y] -buffer_name clock_root_buffer -net_name clock_trunk]
 set root_inst [$block findInst [get_full_name $root]]
 set trunk_net [[$entry_inst findITerm Y] getNet]
 
@@ -137,7 +137,7 @@ estimate_parasitics -placement
 
 # Repair
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

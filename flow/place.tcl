@@ -10,6 +10,14 @@ global_placement -timing_driven -density $density
 
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Port buffer
+# out_ready is the one input that meets logic rather than a flop: it loads
+# the egress register directly. A buffer at the pin lets the repair build its
+# enable tree behind one known driver.
+set ready_port [get_ports out_ready]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $ready_port] \
+  -buffer_name out_ready_port_buffer -net_name out_ready_buffered
+
 # Repair
 # Both corners are loaded, so the repairs see the SS limits for setup and
 # slew and the FF limits for hold. SLVT is held back for a second pass, so
@@ -17,7 +25,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 set_dont_use {*_ASAP7_75t_SL}
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 30
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use_cells
 
@@ -26,14 +34,14 @@ set_dont_use $dont_use_cells
 # and a bound of four times the present cell's leakage gave 15 % at the
 # same slack. The setting is stored in the database for later stages.
 set_opt_config -limit_sizing_leakage 4
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 30
 detailed_placement
 
 # Legalization moves the buffers that repair dropped beside the pin
 # channels, which have no rows, by up to 50 um. A second round mends the
 # paths that this broke.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 30
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -165,7 +165,7 @@ for {set n 0} {$n < $chains} {incr n} {
   # One buffer drives the strip and feeds a leaf buffer for every 24 flops
   # along the chain, so scan_en reaches every SE pin in three levels.
   lassign [center [lindex $strip [expr {[llength $strip] / 2}] 0]] x y
-  set strip_buffer [new_cell $chain_buffer "scan_en_strip_$n" $x $y]
+  set strip_buffer [new_cell $chain_buffer "scan_en_strip_buffer_$n" $x $y]
   [$strip_buffer findITerm A] connect $scan_en_net
   set strip_net [new_net "scan_en_strip_$n"]
   [$strip_buffer findITerm Y] connect $strip_net
@@ -179,7 +179,7 @@ for {set n 0} {$n < $chains} {incr n} {
       set sum_y [expr {$sum_y + $y}]
     }
     set size [llength $group]
-    set leaf [new_cell $leaf_buffer "scan_en_leaf_${n}_$start" [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    set leaf [new_cell $leaf_buffer "scan_en_leaf_buffer_${n}_$start" [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
     [$leaf findITerm A] connect $strip_net
     set leaf_net [new_net "scan_en_leaf_${n}_$start"]
     [$leaf findITerm Y] connect $leaf_net

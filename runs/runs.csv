@@ -2,4 +2,8 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 synth-first,ad8f412,synthesis,+1,0,,,,,47757,first full netlist; SLVT on the crossbar-to-lane path
 floorplan-pairs,8711ffe,global route,+25.6,0,,525 edges short,,,56831,two banks' pins in one 12 um channel; route failed
 floorplan-single,8711ffe,global route,+25.6,0,,0 edges short,,,56831,one pin channel per edge bank; route completed
-place-1,41c739c,placement,+26.3,0,,,,8372.8,55763,released placement; SS ideal clock
+place-1,41c739c,placement,+26.3,0,,,,8372.8,55763,first placement; SS ideal clock
+route-1,9dad823,detailed route,-197.8,-14176.7,+7.2,5128 tracks,5468,,66477,flat 16:1 muxes; router left violations over the tables
+route-2,9dad823,detailed route,+19.6,0,+6.0,,9955,,,group muxes (6 groups); still congested above the tables
+route-3,e768c76,finish,-38.9,-3073.4,+8.4,34 tracks,0,,66477,muxes by side of the band; first clean route
+signoff-1,e768c76,sign-off,-47.5,-2115,+7.1,34 tracks,42 (M4.S.2),9473.1,66477,first whole sign-off; name clash stopped seven checks
