@@ -14,7 +14,7 @@ VIEWER     ?= openroad
 export LAYOUT_DIR THREADS NETLIST SDC
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
-	ci function-checks place-gate cts route finish eco gds clock-report equivalence
+	ci function-checks place-gate cts route finish eco gds clock-report equivalence signoff
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -168,3 +168,9 @@ ci: model schedule unit function-checks place check-floorplan place-gate early r
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff
+
+# Sign-off of the whole design from this checkout, with the project's own
+# checks beside it: clock insertion and skew, scan shift through every chain,
+# the netlist after reset, and the routed netlist against the RTL.
+signoff: eco gds clock-report scan-check reset-check equivalence
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The few paths left are worth more than the area they cost, so the repair
+# is told to pay up to 20% of area for 1% of the period.
+set_opt_config -area_per_period 20
 global_route -start_incremental
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 5

@@ -13,10 +13,12 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Port buffer
 # out_ready is the one input that meets logic rather than a flop: it loads
 # the egress register directly. A buffer at the pin lets the repair build its
-# enable tree behind one known driver.
+# enable tree behind one known driver. It is kept out of the repairs, which
+# otherwise remove it again.
 set ready_port [get_ports out_ready]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $ready_port] \
-  -buffer_name out_ready_port_buffer -net_name out_ready_buffered
+set ready_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $ready_port] \
+  -buffer_name out_ready_port_buffer -net_name out_ready_buffered]
+set_dont_touch $ready_buffer
 
 # Repair
 # Both corners are loaded, so the repairs see the SS limits for setup and

@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/synth/garcinia_ntt.v"
-def = "build/layout/8_final.def"
+def = "build/layout/9_eco.def"
 gds = "build/layout/final.gds"
 
 [[mode]]
