@@ -14,7 +14,7 @@ VIEWER     ?= openroad
 export LAYOUT_DIR THREADS NETLIST SDC
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
-	ci function-checks place-gate cts route finish eco gds clock-report equivalence signoff
+	ci function-checks place-gate eco-gate vt-mix cts route finish eco gds clock-report equivalence signoff
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -144,7 +144,7 @@ runs/placed.png: $(LAYOUT_DIR)/picture.key | $(LAYOUT_DIR)/4_place.odb
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/4_place.def
 
-vt-mix: $(LAYOUT_DIR)/4_place.odb
+vt-mix: $(LAYOUT_DIR)/9_eco.odb
 	@$(PYTHON) flow/vt_mix.py $(LAYOUT_DIR)/[0-9]_*.def
 
 early: $(LAYOUT_DIR)/4_place.odb
@@ -152,6 +152,9 @@ early: $(LAYOUT_DIR)/4_place.odb
 
 place-gate: $(LAYOUT_DIR)/4_place.odb
 	$(PYTHON) flow/slack_gate.py place $(LAYOUT_DIR)/reports/place.rpt
+
+eco-gate: $(LAYOUT_DIR)/9_eco.odb
+	$(PYTHON) flow/slack_gate.py eco $(LAYOUT_DIR)/reports/eco.rpt
 
 # Continuous integration
 # Sign-off's function group on the RTL, the models and unit benches, then the
@@ -164,7 +167,7 @@ function-checks:
 equivalence: $(LAYOUT_DIR)/9_eco.odb
 	$(EQUIVALENCE) $(LAYOUT_DIR)/9_eco.v $(SYNTH_DIR)/hints build/equivalence
 
-ci: model schedule unit function-checks place check-floorplan place-gate early route eco equivalence
+ci: model schedule unit function-checks place check-floorplan place-gate early route eco eco-gate equivalence
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff
@@ -172,5 +175,5 @@ clean:
 # Sign-off of the whole design from this checkout, with the project's own
 # checks beside it: clock insertion and skew, scan shift through every chain,
 # the netlist after reset, and the routed netlist against the RTL.
-signoff: eco gds clock-report scan-check reset-check equivalence
+signoff: eco gds check-floorplan vt-mix clock-report scan-check reset-check equivalence
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -18,15 +18,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Only new and resized cells move: every placed cell is locked around the
-# legalization and freed after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 
 # Repair
 # The few paths left are worth more than the area they cost, so the repair
@@ -35,10 +26,25 @@ set_opt_config -area_per_period 20
 global_route -start_incremental
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 5
+
+# Only new and resized cells move: every cell that the repair left as it
+# was is locked around the legalization and freed after it. Locking before
+# the repair would also stop it from resizing them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-detailed_placement
 
 # Touched nets
 # Their old wires no longer fit the pins, so they are taken up and routed

@@ -30,7 +30,10 @@ def main():
     pending = Path(sys.argv[3]) if len(sys.argv) > 3 else Path("signoff/pending")
     if not report.exists():
         sys.exit(f"{stage}: no report {report}")
-    match = re.search(r"^\s*wns\s+(-?[0-9.]+)\s*ps", report.read_text(), re.MULTILINE)
+    text = report.read_text()
+    match = re.search(r"^\s*wns\s+(-?[0-9.]+)\s*ps", text, re.MULTILINE)
+    if not match:
+        match = re.search(r"^slow max wns_ps\s+(-?[0-9.]+)", text, re.MULTILINE)
     if not match:
         sys.exit(f"{stage}: no WNS line in {report}")
     wns = float(match.group(1))

@@ -7,3 +7,4 @@ route-1,9dad823,detailed route,-197.8,-14176.7,+7.2,5128 tracks,5468,,66477,flat
 route-2,9dad823,detailed route,+19.6,0,+6.0,,9955,,,group muxes (6 groups); still congested above the tables
 route-3,e768c76,finish,-38.9,-3073.4,+8.4,34 tracks,0,,66477,muxes by side of the band; first clean route
 signoff-1,e768c76,sign-off,-47.5,-2115,+7.1,34 tracks,42 (M4.S.2),9473.1,66477,first whole sign-off; name clash stopped seven checks
+signoff-2,60c55e4,sign-off,-33.6,-313,+2.4,23 tracks,42 (M4.S.2),9426.7,66375,IR 5.5%; out_ready buffer removed by repair; ECO locked too early
