@@ -14,7 +14,7 @@ VIEWER     ?= openroad
 export LAYOUT_DIR THREADS NETLIST SDC
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
-	ci function-checks place-gate eco-gate vt-mix cts route finish eco gds clock-report equivalence signoff
+	ci function-checks place-gate eco-gate vt-mix routed-picture cts route finish eco gds clock-report equivalence signoff
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -140,6 +140,13 @@ runs/placed.png: $(LAYOUT_DIR)/picture.key | $(LAYOUT_DIR)/4_place.odb
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_DIR))/4_place.def PICTURE=$(CURDIR)/$@ \
 	  $(VIEWER) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+
+routed-picture: runs/routed.png
+
+runs/routed.png: $(LAYOUT_DIR)/9_eco.odb flow/picture_routed.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_DIR))/9_eco.def PICTURE=$(CURDIR)/$@ \
+	  $(VIEWER) -exit flow/picture_routed.tcl > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1
 
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/4_place.def
