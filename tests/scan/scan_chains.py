@@ -67,13 +67,19 @@ def trace(netlist, index):
     return chain
 
 
-# True when the net is scan_en itself or reaches it through buffers only
+# True when the net is scan_en itself or reaches it through buffers and an
+# even number of inverters (repair builds pairs of them into long trees)
 def on_scan_enable(netlist, net):
-    for _ in range(16):
+    inverted = False
+    for _ in range(64):
         if net == "scan_en":
-            return True
+            return not inverted
         driver = netlist.driver.get(net)
-        if driver is None or not BUFFER.match(driver[0].cell):
+        if driver is None:
+            return False
+        if INVERTER.match(driver[0].cell):
+            inverted = not inverted
+        elif not BUFFER.match(driver[0].cell):
             return False
         net = driver[0].pins.get("A")
     return False
