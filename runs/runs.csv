@@ -8,3 +8,7 @@ route-2,9dad823,detailed route,+19.6,0,+6.0,,9955,,,group muxes (6 groups); stil
 route-3,e768c76,finish,-38.9,-3073.4,+8.4,34 tracks,0,,66477,muxes by side of the band; first clean route
 signoff-1,e768c76,sign-off,-47.5,-2115,+7.1,34 tracks,42 (M4.S.2),9473.1,66477,first whole sign-off; name clash stopped seven checks
 signoff-2,60c55e4,sign-off,-33.6,-313,+2.4,23 tracks,42 (M4.S.2),9426.7,66375,IR 5.5%; out_ready buffer removed by repair; ECO locked too early
+signoff-3,95137b8,sign-off,+6.4,0,+8.9,23 tracks,42 (M4.S.2),9506.6,67045,setup and hold met; IR 4.43% VDD and 5.50% VSS; M4.S.2 in the tables' abstract
+clock-3,95137b8,clock report,,,,,,,,insertion 332/231/266 ps and skew 50/40/42 ps at SS/FF/TT over every register and SRAM clock pin
+scan-3,a078cfe,scan and reset checks,,,,,,,,20 chains of 459 to 460 shifted at 5 ns; SRAM enables low; reset table met from all X
+pdn-mesh-10um,95137b8,sign-off power and ir,-13.8,-362.3,+9.2,40 tracks,0,,,M8/M9 at 10 um: IR 2.17%; setup after the ECO not yet closed
