@@ -101,9 +101,15 @@ $(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.key | $(LAYOUT_DIR)/7_route.odb
 # Timing ECO on the routed database
 $(LAYOUT_DIR)/9_eco.key: $(LAYOUT_DIR)/8_final.key $(SETUP) flow/eco.tcl FORCE
 	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/9_eco.odb: export ECO_ROUND = 2
 $(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/9_eco.key | $(LAYOUT_DIR)/8_final.odb
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@echo "layout eco, first round"
+	@ECO_ROUND=1 $(LAYOUT) flow/eco.tcl > $(LAYOUT_DIR)/logs/9_eco_first.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/9_eco_first.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/9_eco_first.rpt
 	$(call run_stage,eco,9_eco)
-	@cat $(LAYOUT_DIR)/reports/eco.rpt
+	@cat $(LAYOUT_DIR)/reports/9_eco.rpt
 
 $(LAYOUT_DIR)/gds.key: $(LAYOUT_DIR)/9_eco.key flow/gds.py FORCE
 	$(call update_key,$(PYTHON))
@@ -161,7 +167,7 @@ place-gate: $(LAYOUT_DIR)/4_place.odb
 	$(PYTHON) flow/slack_gate.py place $(LAYOUT_DIR)/reports/place.rpt
 
 eco-gate: $(LAYOUT_DIR)/9_eco.odb
-	$(PYTHON) flow/slack_gate.py eco $(LAYOUT_DIR)/reports/eco.rpt
+	$(PYTHON) flow/slack_gate.py eco $(LAYOUT_DIR)/reports/9_eco.rpt
 
 # Continuous integration
 # Sign-off's function group on the RTL, the models and unit benches, then the

@@ -2,8 +2,23 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_checkpoint 8_final
-read_spef $results/8_final.spef
+
+# Rounds
+# The first round starts from the finished layout and aims 15 ps past the
+# clock. Its reroute moves the parasitics again, so a second round starts
+# from the first one's extraction and aims 5 ps past it.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set start 8_final
+  set finish 9_eco_first
+  set margin 15
+} else {
+  set start 9_eco_first
+  set finish 9_eco
+  set margin 5
+}
+load_checkpoint $start
+read_spef $results/$start.spef
 set block [ord::get_db_block]
 
 report_worst_slack -max
@@ -24,7 +39,7 @@ foreach inst [$block getInsts] {
 # is told to pay up to 20% of area for 1% of the period.
 set_opt_config -area_per_period 20
 global_route -start_incremental
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin $margin
 repair_timing -hold -hold_margin 5
 
 # Only new and resized cells move: every cell that the repair left as it
@@ -72,13 +87,13 @@ puts "eco: $touched nets taken up for rerouting"
 global_route -end_incremental
 
 # Detailed route of the touched nets
-file delete $reports/eco_drc.rpt
-detailed_route -output_drc $reports/eco_drc.rpt \
+file delete $reports/${finish}_drc.rpt
+detailed_route -output_drc $reports/${finish}_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 set drc_count 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc_file [open $reports/eco_drc.rpt]
+if {[file exists $reports/${finish}_drc.rpt]} {
+  set drc_file [open $reports/${finish}_drc.rpt]
   foreach line [split [read $drc_file] \n] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr drc_count
@@ -96,16 +111,16 @@ filler_placement $fillers
 global_connect
 check_placement
 
-save_checkpoint 9_eco
-write_verilog -remove_cells {TAPCELL* FILLER*} $results/9_eco.v
+save_checkpoint $finish
+write_verilog -remove_cells {TAPCELL* FILLER*} $results/$finish.v
 
 # Parasitics and report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/9_eco.spef
-read_spef $results/9_eco.spef
+write_spef $results/$finish.spef
+read_spef $results/$finish.spef
 
-set report [open $reports/eco.rpt w]
+set report [open $reports/$finish.rpt w]
 foreach {corner kind} {slow max fast min slow min} {
   puts $report [format "%s %s wns_ps %.1f" $corner $kind [sta::worst_slack -corner $corner -$kind]]
 }

@@ -113,19 +113,27 @@ lassign [master_size fakeram_256x128] table_width table_height
 # Banks 0 to 5 stand along the north edge and 8 to 13 along the south
 # edge, all with their pins east, so every gap between banks is the channel
 # of exactly one bank (about 520 pins). Two banks' pins in one 12 um
-# channel overflowed the global route at the channel mouths. Each origin is
-# rounded to the grid on its own, so the rounding does not pile up in the
-# last channel. The north row is flipped in y so that every bank's clock pin
-# lies on the band side.
+# channel overflowed the global route at the channel mouths. Every bank
+# steps east by the same whole number of grid pitches, and the row starts
+# far enough east that the last channel, against the core's east edge, is
+# no wider than the others. The north row is flipped in y so that every
+# bank's clock pin lies on the band side.
 set row_gap [expr {($core_width - 6 * $bank_width) / 6}]
-if {$row_gap < 8.0 || $row_gap > 12.0} {
-  error "edge row channels of [format %.2f $row_gap] um are outside 8 to 12 um"
+set step [expr {floor(($bank_width + $row_gap) / $snap_x) * $snap_x}]
+set leftover [expr {$core_width - 5 * $step - $bank_width}]
+set row_offset [expr {max(0.0, ceil(($leftover - ($step - $bank_width)) / $snap_x - 1e-6) * $snap_x)}]
+set channel [expr {$step - $bank_width}]
+set last_channel [expr {$leftover - $row_offset}]
+foreach width [list $channel $last_channel] {
+  if {$width < 8.0 || $width > 12.0} {
+    error "edge row channels of [format %.2f $width] um are outside 8 to 12 um"
+  }
 }
 set north_y [expr {$core_uy - $bank_height}]
 set south_y $core_ly
 foreach {y orient first} [list $north_y R180 0 $south_y MY 8] {
   for {set i 0} {$i < 6} {incr i} {
-    set x [expr {$core_lx + round($i * ($bank_width + $row_gap) / $snap_x) * $snap_x}]
+    set x [expr {$core_lx + $row_offset + $i * $step}]
     put_macro [bank [expr {$first + $i}]] $x $y $orient
   }
 }

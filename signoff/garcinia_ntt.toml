@@ -32,5 +32,5 @@ reason = "scan chains are stitched by location after global placement"
 
 # Feed points under the bumps, printed by flow/bump_sources.py from the final DEF
 [power]
-sources.VDD = [["M9", 10.360, 4.818], ["M9", 10.360, 10.151], ["M9", 10.360, 15.484], ["M9", 10.360, 54.818], ["M9", 10.360, 60.151], ["M9", 10.360, 65.484], ["M9", 10.360, 104.818], ["M9", 10.360, 110.151], ["M9", 10.360, 115.484], ["M9", 10.360, 154.818], ["M9", 10.360, 160.151], ["M9", 10.360, 165.484], ["M9", 50.360, 4.818], ["M9", 50.360, 10.151], ["M9", 50.360, 15.484], ["M9", 50.360, 54.818], ["M9", 50.360, 60.151], ["M9", 50.360, 65.484], ["M9", 50.360, 104.818], ["M9", 50.360, 110.151], ["M9", 50.360, 115.484], ["M9", 50.360, 154.818], ["M9", 50.360, 160.151], ["M9", 50.360, 165.484], ["M9", 110.360, 4.818], ["M9", 110.360, 10.151], ["M9", 110.360, 15.484], ["M9", 110.360, 54.818], ["M9", 110.360, 60.151], ["M9", 110.360, 65.484], ["M9", 110.360, 104.818], ["M9", 110.360, 110.151], ["M9", 110.360, 115.484], ["M9", 110.360, 154.818], ["M9", 110.360, 160.151], ["M9", 110.360, 165.484], ["M9", 150.360, 4.818], ["M9", 150.360, 10.151], ["M9", 150.360, 15.484], ["M9", 150.360, 54.818], ["M9", 150.360, 60.151], ["M9", 150.360, 65.484], ["M9", 150.360, 104.818], ["M9", 150.360, 110.151], ["M9", 150.360, 115.484], ["M9", 150.360, 154.818], ["M9", 150.360, 160.151], ["M9", 150.360, 165.484], ["M9", 210.360, 4.818], ["M9", 210.360, 10.151], ["M9", 210.360, 15.484], ["M9", 210.360, 54.818], ["M9", 210.360, 60.151], ["M9", 210.360, 65.484], ["M9", 210.360, 104.818], ["M9", 210.360, 110.151], ["M9", 210.360, 115.484], ["M9", 210.360, 154.818], ["M9", 210.360, 160.151], ["M9", 210.360, 165.484], ["M9", 250.360, 4.818], ["M9", 250.360, 10.151], ["M9", 250.360, 15.484], ["M9", 250.360, 54.818], ["M9", 250.360, 60.151], ["M9", 250.360, 65.484], ["M9", 250.360, 104.818], ["M9", 250.360, 110.151], ["M9", 250.360, 115.484], ["M9", 250.360, 154.818], ["M9", 250.360, 160.151], ["M9", 250.360, 165.484]]
-sources.VSS = [["M9", 27.160, 29.818], ["M9", 27.160, 35.151], ["M9", 27.160, 40.484], ["M9", 27.160, 79.818], ["M9", 27.160, 85.151], ["M9", 27.160, 90.484], ["M9", 27.160, 129.818], ["M9", 27.160, 135.151], ["M9", 27.160, 140.484], ["M9", 27.160, 179.818], ["M9", 27.160, 185.151], ["M9", 27.160, 190.484], ["M9", 87.160, 29.818], ["M9", 87.160, 35.151], ["M9", 87.160, 40.484], ["M9", 87.160, 79.818], ["M9", 87.160, 85.151], ["M9", 87.160, 90.484], ["M9", 87.160, 129.818], ["M9", 87.160, 135.151], ["M9", 87.160, 140.484], ["M9", 87.160, 179.818], ["M9", 87.160, 185.151], ["M9", 87.160, 190.484], ["M9", 127.160, 29.818], ["M9", 127.160, 35.151], ["M9", 127.160, 40.484], ["M9", 127.160, 79.818], ["M9", 127.160, 85.151], ["M9", 127.160, 90.484], ["M9", 127.160, 129.818], ["M9", 127.160, 135.151], ["M9", 127.160, 140.484], ["M9", 127.160, 179.818], ["M9", 127.160, 185.151], ["M9", 127.160, 190.484], ["M9", 187.160, 29.818], ["M9", 187.160, 35.151], ["M9", 187.160, 40.484], ["M9", 187.160, 79.818], ["M9", 187.160, 85.151], ["M9", 187.160, 90.484], ["M9", 187.160, 129.818], ["M9", 187.160, 135.151], ["M9", 187.160, 140.484], ["M9", 187.160, 179.818], ["M9", 187.160, 185.151], ["M9", 187.160, 190.484], ["M9", 227.160, 29.818], ["M9", 227.160, 35.151], ["M9", 227.160, 40.484], ["M9", 227.160, 79.818], ["M9", 227.160, 85.151], ["M9", 227.160, 90.484], ["M9", 227.160, 129.818], ["M9", 227.160, 135.151], ["M9", 227.160, 140.484], ["M9", 227.160, 179.818], ["M9", 227.160, 185.151], ["M9", 227.160, 190.484]]
+sources.VDD = [["M9", 7.860, 4.818], ["M9", 7.860, 10.151], ["M9", 7.860, 15.484], ["M9", 7.860, 54.818], ["M9", 7.860, 60.151], ["M9", 7.860, 65.484], ["M9", 7.860, 104.818], ["M9", 7.860, 110.151], ["M9", 7.860, 115.484], ["M9", 7.860, 154.818], ["M9", 7.860, 160.151], ["M9", 7.860, 165.484], ["M9", 47.860, 4.818], ["M9", 47.860, 10.151], ["M9", 47.860, 15.484], ["M9", 57.860, 4.818], ["M9", 57.860, 10.151], ["M9", 57.860, 15.484], ["M9", 47.860, 54.818], ["M9", 47.860, 60.151], ["M9", 47.860, 65.484], ["M9", 57.860, 54.818], ["M9", 57.860, 60.151], ["M9", 57.860, 65.484], ["M9", 47.860, 104.818], ["M9", 47.860, 110.151], ["M9", 47.860, 115.484], ["M9", 57.860, 104.818], ["M9", 57.860, 110.151], ["M9", 57.860, 115.484], ["M9", 47.860, 154.818], ["M9", 47.860, 160.151], ["M9", 47.860, 165.484], ["M9", 57.860, 154.818], ["M9", 57.860, 160.151], ["M9", 57.860, 165.484], ["M9", 97.860, 4.818], ["M9", 97.860, 10.151], ["M9", 97.860, 15.484], ["M9", 107.860, 4.818], ["M9", 107.860, 10.151], ["M9", 107.860, 15.484], ["M9", 97.860, 54.818], ["M9", 97.860, 60.151], ["M9", 97.860, 65.484], ["M9", 107.860, 54.818], ["M9", 107.860, 60.151], ["M9", 107.860, 65.484], ["M9", 97.860, 104.818], ["M9", 97.860, 110.151], ["M9", 97.860, 115.484], ["M9", 107.860, 104.818], ["M9", 107.860, 110.151], ["M9", 107.860, 115.484], ["M9", 97.860, 154.818], ["M9", 97.860, 160.151], ["M9", 97.860, 165.484], ["M9", 107.860, 154.818], ["M9", 107.860, 160.151], ["M9", 107.860, 165.484], ["M9", 147.860, 4.818], ["M9", 147.860, 10.151], ["M9", 147.860, 15.484], ["M9", 157.860, 4.818], ["M9", 157.860, 10.151], ["M9", 157.860, 15.484], ["M9", 147.860, 54.818], ["M9", 147.860, 60.151], ["M9", 147.860, 65.484], ["M9", 157.860, 54.818], ["M9", 157.860, 60.151], ["M9", 157.860, 65.484], ["M9", 147.860, 104.818], ["M9", 147.860, 110.151], ["M9", 147.860, 115.484], ["M9", 157.860, 104.818], ["M9", 157.860, 110.151], ["M9", 157.860, 115.484], ["M9", 147.860, 154.818], ["M9", 147.860, 160.151], ["M9", 147.860, 165.484], ["M9", 157.860, 154.818], ["M9", 157.860, 160.151], ["M9", 157.860, 165.484], ["M9", 197.860, 4.818], ["M9", 197.860, 10.151], ["M9", 197.860, 15.484], ["M9", 207.860, 4.818], ["M9", 207.860, 10.151], ["M9", 207.860, 15.484], ["M9", 197.860, 54.818], ["M9", 197.860, 60.151], ["M9", 197.860, 65.484], ["M9", 207.860, 54.818], ["M9", 207.860, 60.151], ["M9", 207.860, 65.484], ["M9", 197.860, 104.818], ["M9", 197.860, 110.151], ["M9", 197.860, 115.484], ["M9", 207.860, 104.818], ["M9", 207.860, 110.151], ["M9", 207.860, 115.484], ["M9", 197.860, 154.818], ["M9", 197.860, 160.151], ["M9", 197.860, 165.484], ["M9", 207.860, 154.818], ["M9", 207.860, 160.151], ["M9", 207.860, 165.484], ["M9", 247.860, 4.818], ["M9", 247.860, 10.151], ["M9", 247.860, 15.484], ["M9", 257.860, 4.818], ["M9", 257.860, 10.151], ["M9", 257.860, 15.484], ["M9", 247.860, 54.818], ["M9", 247.860, 60.151], ["M9", 247.860, 65.484], ["M9", 257.860, 54.818], ["M9", 257.860, 60.151], ["M9", 257.860, 65.484], ["M9", 247.860, 104.818], ["M9", 247.860, 110.151], ["M9", 247.860, 115.484], ["M9", 257.860, 104.818], ["M9", 257.860, 110.151], ["M9", 257.860, 115.484], ["M9", 247.860, 154.818], ["M9", 247.860, 160.151], ["M9", 247.860, 165.484], ["M9", 257.860, 154.818], ["M9", 257.860, 160.151], ["M9", 257.860, 165.484]]
+sources.VSS = [["M9", 24.660, 29.818], ["M9", 24.660, 35.151], ["M9", 24.660, 40.484], ["M9", 34.660, 29.818], ["M9", 34.660, 35.151], ["M9", 34.660, 40.484], ["M9", 24.660, 79.818], ["M9", 24.660, 85.151], ["M9", 24.660, 90.484], ["M9", 34.660, 79.818], ["M9", 34.660, 85.151], ["M9", 34.660, 90.484], ["M9", 24.660, 129.818], ["M9", 24.660, 135.151], ["M9", 24.660, 140.484], ["M9", 34.660, 129.818], ["M9", 34.660, 135.151], ["M9", 34.660, 140.484], ["M9", 24.660, 179.818], ["M9", 24.660, 185.151], ["M9", 24.660, 190.484], ["M9", 34.660, 179.818], ["M9", 34.660, 185.151], ["M9", 34.660, 190.484], ["M9", 74.660, 29.818], ["M9", 74.660, 35.151], ["M9", 74.660, 40.484], ["M9", 84.660, 29.818], ["M9", 84.660, 35.151], ["M9", 84.660, 40.484], ["M9", 74.660, 79.818], ["M9", 74.660, 85.151], ["M9", 74.660, 90.484], ["M9", 84.660, 79.818], ["M9", 84.660, 85.151], ["M9", 84.660, 90.484], ["M9", 74.660, 129.818], ["M9", 74.660, 135.151], ["M9", 74.660, 140.484], ["M9", 84.660, 129.818], ["M9", 84.660, 135.151], ["M9", 84.660, 140.484], ["M9", 74.660, 179.818], ["M9", 74.660, 185.151], ["M9", 74.660, 190.484], ["M9", 84.660, 179.818], ["M9", 84.660, 185.151], ["M9", 84.660, 190.484], ["M9", 124.660, 29.818], ["M9", 124.660, 35.151], ["M9", 124.660, 40.484], ["M9", 134.660, 29.818], ["M9", 134.660, 35.151], ["M9", 134.660, 40.484], ["M9", 124.660, 79.818], ["M9", 124.660, 85.151], ["M9", 124.660, 90.484], ["M9", 134.660, 79.818], ["M9", 134.660, 85.151], ["M9", 134.660, 90.484], ["M9", 124.660, 129.818], ["M9", 124.660, 135.151], ["M9", 124.660, 140.484], ["M9", 134.660, 129.818], ["M9", 134.660, 135.151], ["M9", 134.660, 140.484], ["M9", 124.660, 179.818], ["M9", 124.660, 185.151], ["M9", 124.660, 190.484], ["M9", 134.660, 179.818], ["M9", 134.660, 185.151], ["M9", 134.660, 190.484], ["M9", 174.660, 29.818], ["M9", 174.660, 35.151], ["M9", 174.660, 40.484], ["M9", 184.660, 29.818], ["M9", 184.660, 35.151], ["M9", 184.660, 40.484], ["M9", 174.660, 79.818], ["M9", 174.660, 85.151], ["M9", 174.660, 90.484], ["M9", 184.660, 79.818], ["M9", 184.660, 85.151], ["M9", 184.660, 90.484], ["M9", 174.660, 129.818], ["M9", 174.660, 135.151], ["M9", 174.660, 140.484], ["M9", 184.660, 129.818], ["M9", 184.660, 135.151], ["M9", 184.660, 140.484], ["M9", 174.660, 179.818], ["M9", 174.660, 185.151], ["M9", 174.660, 190.484], ["M9", 184.660, 179.818], ["M9", 184.660, 185.151], ["M9", 184.660, 190.484], ["M9", 224.660, 29.818], ["M9", 224.660, 35.151], ["M9", 224.660, 40.484], ["M9", 234.660, 29.818], ["M9", 234.660, 35.151], ["M9", 234.660, 40.484], ["M9", 224.660, 79.818], ["M9", 224.660, 85.151], ["M9", 224.660, 90.484], ["M9", 234.660, 79.818], ["M9", 234.660, 85.151], ["M9", 234.660, 90.484], ["M9", 224.660, 129.818], ["M9", 224.660, 135.151], ["M9", 224.660, 140.484], ["M9", 234.660, 129.818], ["M9", 234.660, 135.151], ["M9", 234.660, 140.484], ["M9", 224.660, 179.818], ["M9", 224.660, 185.151], ["M9", 224.660, 190.484], ["M9", 234.660, 179.818], ["M9", 234.660, 185.151], ["M9", 234.660, 190.484]]
