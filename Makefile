@@ -23,13 +23,13 @@ all: place picture check-floorplan
 
 # Content keys
 # A stage is redone when the content of its inputs changes, not their dates.
-# Each key holds the hash of the stage's inputs and scripts, the previous
-# key and the tool command given as the argument. It is rewritten only when
-# that hash changes, so a build folder restored beside a fresh checkout is
-# taken as current.
+# Each key holds the hash of the content of the stage's inputs and scripts,
+# the previous key and the tool command given as the argument, and no path.
+# It is rewritten only when that hash changes, so a build folder restored
+# beside a fresh checkout, or copied under another name, is taken as current.
 define update_key
 	@mkdir -p $(@D)
-	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^) | cut -d" " -f1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
