@@ -173,8 +173,10 @@ reviewed again against the requirements by working cases through it.
        last channel, 12.16 um against the plan's 8 to 12 um, and the target
        check did not test the last channel.
      - low
-     - Each origin is rounded on its own, and the check holds the last
-       channel to the range too.
+     - Every bank steps east by the same whole number of grid pitches
+       (11.68 um channels) and the row starts far enough east that the last
+       channel is 11.52 um. The check holds every channel, the last one too,
+       to the range.
      - Floorplan target check
    * - ``clk``, ``rst_n`` and ``scan_en`` stand on the north edge over bank
        0, about 50 um from the nearest row, so their first registers are not

@@ -40,7 +40,7 @@ reloads the tables afterwards.
 Power
 -----
 
-VDD and VSS come in on the M9 mesh, on 1.6 um straps at a 20 um pitch. The
+VDD and VSS come in on the M9 mesh, on 1.6 um straps at a 10 um pitch. The
 block's IR drop was computed with 16 um bumps on a 50 um pitch for each rail,
 VSS bumps offset by half a pitch from VDD bumps, with each SRAM bank at
 2.5 mW and each table at 1.5 mW. A die whose bumps sit further apart gives a

@@ -256,15 +256,17 @@ Floorplan
 ---------
 
 The outline is sized from the synthesized cell area at 62% utilization with
-an aspect of 1.3:1, long axis east-west. With 7,083 um2 of cells and
+an aspect of 1.3:1, long axis east-west. With 7,121 um2 of cells and
 27,707 um2 of macros (16 banks of 33.25 x 46.8 um and two tables of
-16.72 x 84 um) the core is 270.1 x 207.9 um, and the outline is fixed at RTL
+16.72 x 84 um) the core is 270.3 x 207.9 um, and the outline is fixed at RTL
 freeze.
 
 Six banks stand along the north edge (rows 0 to 5, west to east) and six
 along the south edge (rows 8 to 13). All of them have their pins east, so
-every gap between two banks is the pin channel of exactly one bank:
-(270.1 - 6 x 33.25) / 6 = 11.8 um. The plan had mirrored pairs sharing one
+every gap between two banks is the pin channel of exactly one bank. The
+banks step east by 104 pitches of the 0.432 um placement grid (44.928 um),
+which leaves channels of 11.68 um, and the row starts 0.864 um east of the
+core edge so that the last channel, against the east edge, is 11.52 um. The plan had mirrored pairs sharing one
 channel, but a channel with the pins of two banks (about 1,040 wires)
 overflowed the global route at its mouths. The north row is flipped so that
 every bank's clock pin faces the band. Between the rows lies a band of
@@ -290,7 +292,7 @@ Power grid
 
 M1 and M2 rails follow the rows. M5 and M6 straps on a 5.4 um pitch reach
 the banks' M4 stripes through macro grids, M7 straps on a 20 um pitch join M6
-to M8, and the mesh is on M8 and M9 at a 20 um pitch. Signals stay on M1 to
+to M8, and the mesh is on M8 and M9 at a 10 um pitch. Signals stay on M1 to
 M7. For static IR drop the supply is taken from VDD and VSS bumps of 16 um on
 a 50 um pitch over the block, each feeding the M9 straps under it.
 

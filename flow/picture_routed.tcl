@@ -21,5 +21,5 @@ gui::show [join [list \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Instances/Physical/*" visible false} \
   {gui::set_display_controls "Misc/Instances/names" visible false} \
-  "save_image -width 800 $::env(PICTURE)" \
+  "save_image -width 480 $::env(PICTURE)" \
   exit] "\n"] false
