@@ -8,7 +8,7 @@ CHECK_SEED ?= 1
 # The netlist under test defaults to one written from the newest layout
 # checkpoint. Any other flat netlist can be given as CHECK_NETLIST, with
 # SCAN_REPORT set to its chain report or left empty.
-CHECK_LAYOUT  ?= $(lastword $(sort $(wildcard $(LAYOUT_DIR)/[0-9]_*.odb)))
+CHECK_LAYOUT  ?= $(lastword $(sort $(filter-out %_first.odb,$(wildcard $(LAYOUT_DIR)/[0-9]_*.odb))))
 CHECK_STAGE    = $(if $(CHECK_LAYOUT),$(basename $(notdir $(CHECK_LAYOUT))),layout)
 CHECK_NETLIST ?= $(CHECK_DIR)/$(CHECK_STAGE).v
 SCAN_REPORT   ?= $(wildcard $(LAYOUT_DIR)/reports/scan_chains.rpt)
