@@ -12,3 +12,7 @@ signoff-3,95137b8,sign-off,+6.4,0,+8.9,23 tracks,42 (M4.S.2),9506.6,67045,setup 
 clock-3,95137b8,clock report,,,,,,,,insertion 332/231/266 ps and skew 50/40/42 ps at SS/FF/TT over every register and SRAM clock pin
 scan-3,a078cfe,scan and reset checks,,,,,,,,20 chains of 459 to 460 shifted at 5 ns; SRAM enables low; reset table met from all X
 pdn-mesh-10um,95137b8,sign-off power and ir,-13.8,-362.3,+9.2,40 tracks,0,,,M8/M9 at 10 um: IR 2.17%; setup after the ECO not yet closed
+route-5,df4ce29,timing ECO,+13.7,0,+7.1,55 tracks,0,,65475,104-pitch bank step; M8/M9 at 10 um; two-round ECO; CI in a clean clone gave the same figures
+clock-5,53eab76,clock report,,,,,,,,insertion 312/217/248 ps and skew 34/28/28 ps at SS/FF/TT over every register and SRAM clock pin
+scan-5,53eab76,scan and reset checks,,,,,,,,20 chains of 459 to 460 shifted at 5 ns; SRAM enables low; reset table met from all X
+signoff-6,53eab76,sign-off,+19.1,0,+7.0,55 tracks,42 (M4.S.2),9322.7,65475,SIGNOFF OPEN: 27 passed; IR 2.13%; only M4.S.2 in the tables' abstract open

@@ -1,0 +1,16 @@
+name,figure,value
+garcinia_ntt,bench_cycles_per_block,64
+garcinia_ntt,bench_lanes,4
+garcinia_ntt,cell_area_um2,9322.71
+garcinia_ntt,core_area_um2,29772.9
+garcinia_ntt,die_area_um2,58273.5
+garcinia_ntt,excepted_endpoints,0
+garcinia_ntt,exceptions,1
+garcinia_ntt,hold_slack_ns,0.006988
+garcinia_ntt,lane_cycles_per_block,256
+garcinia_ntt,period_ns,0.678
+garcinia_ntt,power_mw,188.248
+garcinia_ntt,setup_slack_ns,0.019108
+garcinia_ntt,synth_cells,49575
+garcinia_ntt,timed_endpoints,47338
+garcinia_ntt,wire_length_um,1.37997e+06
