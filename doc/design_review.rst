@@ -159,7 +159,7 @@ reviewed again against the requirements by working cases through it.
      - Every bank of an edge row faces east, so each of the six gaps of
        11.8 um is the channel of one bank. The global route of the same
        netlist then completed.
-     - ``runs/floorplan_channels.rst``, floorplan target check
+     - Run record Bank pin channels, floorplan target check
    * - The twiddle tables stand back to back in the band's middle column,
        84 of its 114 um tall. At a cut through them the band offers about
        2,535 horizontal tracks, and at least 2,572 nets crossed it, most of
