@@ -307,6 +307,19 @@ Vt swap. The 18 SRAM clock pins hang on the register tree. Insertion delay
 is at most 380 ps and skew at most 60 ps at every corner, over every
 register and SRAM clock pin (``flow/clock_report.tcl``).
 
+GDS
+^^^
+
+The routed GDS is merged from the final DEF and the kit's standard-cell
+layouts (``flow/gds.py``). The kit has no layout of its fakeram SRAMs, only
+LEF abstracts, so each SRAM is streamed as an empty cell of its own name,
+placed as in the DEF. It is a black box for DRC and LVS, which take its pins
+and obstructions from its LEF. We do not draw the abstract's pin and supply
+shapes into the GDS, because they would then be judged as our layout. The
+abstract of fakeram_256x128 draws a signal pin 24 nm from the macro's own VSS
+stripe, where the M4 spacing rule asks for 40 nm, and that geometry belongs
+to the kit's model and not to this block.
+
 Timing exceptions
 -----------------
 

@@ -30,7 +30,8 @@ def reader_options():
     config.read_lef_with_def = False
     config.produce_obstructions = False
     # The SRAM LEFs name a foreign cell that the kit has no layout of. Mode 1
-    # draws every macro from its LEF, so the SRAMs keep their pins.
+    # makes a cell of each macro from its LEF; main() empties the SRAMs' cells
+    # again, so that they stand in the GDS as the kit has them: black boxes.
     config.macro_resolution_mode = 1
     options.lefdef_config = config
     return options
@@ -50,17 +51,18 @@ def main():
         sys.exit(f"{arguments.def_file} has no cell {arguments.top}")
 
     # Standard cells are emptied and filled again from the kit's layouts. The
-    # SRAMs have no layout in the kit, so they keep the pins of their LEF and
-    # stand as black boxes with no devices.
+    # SRAMs have no layout in the kit: their cells are emptied too and stay
+    # empty, so the GDS holds no metal of theirs, drawn from an abstract. Sign-off
+    # takes a macro with no GDS as a black box and checks its pins from its LEF.
     for cell in layout.each_cell():
-        if STANDARD_CELL.match(cell.name):
+        if STANDARD_CELL.match(cell.name) or MACRO.match(cell.name):
             cell.clear()
     for name in CELL_GDS:
         layout.read(os.path.join(PLATFORM, "gds", name))
 
     # Pins are streamed on datatype 251 only. The KLayout deck reads metal on
-    # datatype 0, so the pin shapes of the top and the SRAMs are copied there.
-    for cell in [top] + [cell for cell in layout.each_cell() if MACRO.match(cell.name)]:
+    # datatype 0, so the top's pin shapes are copied there.
+    for cell in [top]:
         for number in METALS.values():
             pins = layout.find_layer(number, PIN)
             if pins is not None:

@@ -61,3 +61,9 @@ macro_mw.fakeram_256x128 = 1.5
 figure = "lane_cycles_per_block"
 value = "bench_cycles_per_block * bench_lanes"
 max = 256
+
+# Outline at RTL freeze: 62% starting utilization of the frozen netlist and
+# macros, 1.3:1, long axis east-west (die 274.6 x 212.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 58300

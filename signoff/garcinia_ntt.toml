@@ -3,10 +3,13 @@ include = "signoff/garcinia_ntt.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/garcinia_ntt.v"
-def = "build/layout/9_eco.def"
-gds = "build/layout/final.gds"
+def = "$layout/9_eco.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
