@@ -24,7 +24,14 @@ set other_inputs    [get_ports {rst_n scan_en scan_in*}]
 set other_outputs   [get_ports scan_out*]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with port_driver none, because the
+# chip top drives the inputs and a driving cell would count in every arc.
+if {![info exists port_driver]} {
+  set port_driver BUFx4_ASAP7_75t_R
+}
+if {$port_driver ne "none"} {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load 10 $ingress_outputs
 set_load 10 $other_outputs
 set_load $egress_load $egress_outputs
