@@ -147,13 +147,6 @@ runs/placed.png: $(LAYOUT_DIR)/picture.key | $(LAYOUT_DIR)/4_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_DIR))/4_place.def PICTURE=$(CURDIR)/$@ \
 	  $(VIEWER) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
 
-routed-picture: runs/routed.png
-
-runs/routed.png: $(LAYOUT_DIR)/9_eco.odb flow/picture_routed.tcl
-	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_DIR))/9_eco.def PICTURE=$(CURDIR)/$@ \
-	  $(VIEWER) -exit flow/picture_routed.tcl > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1
-
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/4_place.def
 
@@ -188,5 +181,7 @@ clean:
 # Sign-off of the whole design from this checkout, with the project's own
 # checks beside it: clock insertion and skew, scan shift through every chain,
 # the netlist after reset, and the routed netlist against the RTL.
+SIGNOFF_FLAGS ?=
+
 signoff: eco gds check-floorplan vt-mix clock-report scan-check reset-check equivalence
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
