@@ -50,13 +50,152 @@ larger drop, and the die-level budget must leave room for the block's share
 Routing over the block
 ----------------------
 
-Signals use M2 to M7 and the block's supply uses M1, M2 and M5 to M9. Nothing
-of the top level may route over the block below M8.
+Signals use M2 to M7 and the block's supply uses M1, M2 and M5 to M9. The
+block's LEF blocks M1 to M8 over the whole die, so no top-level wire may
+cross the block below M9. M9 holds nothing but the block's VDD and VSS
+straps, which are its supply pins. A top-level M9 strap that crosses the
+block must lie exactly on a pin of its own net.
 
 Hand-off views
 --------------
 
-The Makefile builds the routed GDS, the final netlist, the parasitics of the
-final layout and the SDC by mode from a clean checkout (``make gds``,
-``make eco``). The block's LEF and its Liberty views at SS and FF are not
-written yet.
+``make handoff`` writes the views into ``build/handoff`` from one routed
+database of the layout flow and then checks them against each other. The
+database is chosen with ``HANDOFF_DESIGN``. It is ``9_eco``, the layout after
+the timing ECO, until the Vt recovery stage writes ``10_recovered``, and
+``HANDOFF_DIR`` moves the output.
+
+==========================  ===================================================
+File                        Contents and use at the chip top
+==========================  ===================================================
+``garcinia_ntt.gds``        routed layout with the kit's cell layouts merged
+                            in, for the chip's GDS merge
+``garcinia_ntt.lef``        abstract for placement and routing: size of the
+                            die, signal pins as placed, VDD and VSS on the M9
+                            straps, and blockages on M1 to M8
+``garcinia_ntt.v``          final netlist without taps and fillers, for flat
+                            timing, equivalence and gate-level simulation
+``garcinia_ntt_ss.spef``    parasitics of every net for flat timing at SS
+                            (``read_spef -path`` with the instance name)
+``garcinia_ntt_ff.spef``    the same for FF
+``garcinia_ntt_ss.lib``     timing model in functional mode at SS (0.63 V,
+                            100 C), for timing the top with the block as one
+                            cell
+``garcinia_ntt_ff.lib``     the same at FF (0.77 V, 0 C)
+``garcinia_ntt_func.sdc``   the block's functional constraints as plain SDC,
+                            for flat timing of the block inside the top
+``garcinia_ntt_shift.sdc``  the same for scan shift
+==========================  ===================================================
+
+The SRAMs are empty cells in the GDS, as they are in the kit, and the chip's
+GDS merge must replace them with their real layouts.
+
+The LEF is the layout tool's abstract with every layer in use blocked over
+the die. Its blockages on M9 and the implant layers are then removed, because
+on M9 they would cover the supply pins. Its ``SIZE`` is the die,
+274.59 x 212.22 um, with the origin at the die's lower left corner.
+
+Each timing model is written in a layout session that loads only its own
+corner's Liberty. With both corners loaded, the fast model would take the
+slow clock-to-output delays. The models are timed from the functional
+constraints without a driving cell on the inputs, because the top drives
+them and a driver in the model would be counted again in every arc. The clock
+is propagated through the block's own tree, so the insertion delay is inside
+the model as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+``clk``. Setup and hold at an input are counted from the ``clk`` pin, so a
+setup below zero means that data may arrive after the clock edge at the pin.
+
+These are the main figures of the models written from ``9_eco``, for a sharp
+clock edge and the smallest load in the tables.
+
+==================================  ===========  ===========
+Figure                              SS           FF
+==================================  ===========  ===========
+``clk`` to the registers            245-290 ps   174-208 ps
+Minimum period                      664 ps       525 ps
+``clk`` to ``out_*``, latest        577 ps       339 ps
+``clk`` to ``in_ready``, latest     511 ps       308 ps
+Setup at ``in_*``, largest          -67 ps       -89 ps
+Hold at ``in_*``, largest           178 ps       152 ps
+Setup and hold at ``out_ready``     56, 145 ps   7, 124 ps
+==================================  ===========  ===========
+
+The kit's extraction rules hold one RC model and its layer values are a
+single set, so the platform cannot tell SS wires from FF wires. Both SPEF
+files are extracted with that one model and hold the same values (only the
+numbering of internal nodes may differ), and the corners differ only in their
+cell libraries. No scaling of the wires is applied.
+
+The source constraints count the port budgets from the mean clock arrival at
+the block's registers, which a procedure that they source works out when
+they are read. The SDC files are written by the layout tool with the design
+and its parasitics loaded, so that arrival becomes a plain
+``-reference_pin`` on the register clock pin nearest the mean at both
+corners, and the files need no procedure of the project. The driving cell
+(BUFx4) is written without a library name, so that the files read at either
+corner. It and the output loads describe the block on its own, and the top
+replaces them with its real drivers and loads.
+
+Budgets at the top
+^^^^^^^^^^^^^^^^^^
+
+The top must keep the block inside these budgets. The figures measured on
+the block are in the README.
+
+=========================  =================================================
+Budget                     Limit
+=========================  =================================================
+Ingress (``in_*``)         340 ps of the 678 ps cycle outside the block,
+                           in and out
+Egress (``out_*``)         270 ps outside the block, in and out
+Clock insertion delay      380 ps at most from ``clk`` to every register and
+                           SRAM clock pin, at every corner
+Clock skew                 60 ps at most inside the block
+Static IR drop             3% per rail is the block's own share, and the
+                           drop of the top's grid adds to it
+Clock pin                  ``clk`` at the northwest corner, on M5 at the
+                           north edge, 3.98 um from the west edge
+=========================  =================================================
+
+The top's clock must reach the ``clk`` pin aligned with the neighbouring
+engines, because the block's insertion delay is fixed by its own tree. The
+block's static drop was 2.13% with bumps straight over its M9 straps, so the
+drop from the bumps to those straps must fit in the top's own share.
+
+Checks of the views
+^^^^^^^^^^^^^^^^^^^
+
+``make handoff`` ends with ``flow/check_views.py``, which fails on any
+mismatch and on any file that it cannot read. It checks that:
+
+* the netlist, the LEF and both timing models have the same ports, bit for
+  bit, with the same directions
+* the LEF has VDD and VSS pins on M9 alone, and both models have the same
+  supply pins
+* the LEF's ``SIZE`` equals the die of the source DEF
+* both models have the same arcs, and every delay, transition, clock tree
+  path, minimum period and pulse width is larger at SS than at FF, at each
+  index point of the SS table
+
+Setup and hold tables are only paired. Each is a data delay less a clock
+latency, both grow at SS, and in these models either corner can give the
+larger check (by up to 32 ps).
+
+What the views leave out
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The SRAMs' fakeram models have a typical view only, which serves both
+  corners with a derate of 10%. Timing into and out of the 18 SRAMs, in the
+  models and in flat timing alike, and the power of the SRAMs are estimates.
+* The GDS has no SRAM layout, and the blockages of the LEF over the SRAMs
+  come from the kit's abstracts of them.
+* The SS and FF parasitics are the same wires, as said above.
+* The timing models cover functional mode only. With ``scan_en`` held at 0
+  it has no arc, and shift mode must be timed flat from the netlist with
+  ``garcinia_ntt_shift.sdc``.
+* The models carry no power, and their area (36,353 um2) counts cells and
+  macros, not the die.
+* Paths inside the block are not in the models. Only flat timing with the
+  netlist and SPEF shows how the block's clock lines up with the top's
+  registers.
+* There is no TT view.
