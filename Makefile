@@ -183,5 +183,8 @@ clean:
 # the netlist after reset, and the routed netlist against the RTL.
 SIGNOFF_FLAGS ?=
 
-signoff: eco gds check-floorplan vt-mix clock-report scan-check reset-check equivalence
+# The netlist checks run in a second make, which finds the layout's newest
+# checkpoint only once the layout exists.
+signoff: eco gds check-floorplan vt-mix clock-report equivalence
+	$(MAKE) scan-check reset-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
