@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+"""Vt mix, TT leakage and slack before and after the Vt recovery, with the Vt and leakage targets."""
+
+import argparse
+import collections
+import glob
+import gzip
+import hashlib
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(__file__))
+from defread import Def, flavor, is_physical  # noqa: E402
+
+LIB_DIR = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM")
+FAMILIES = ("AO", "OA", "SIMPLE", "INVBUF", "SEQ")
+VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+SRAMS = ("fakeram7_64x256", "fakeram_256x128")
+UNITS = {"pW": 1e-6, "nW": 1e-3, "uW": 1.0, "mW": 1e3}
+
+SLVT_MOST = 25.0
+RVT_LEAST = 35.0
+
+# Slack checks: sign-off figure, flow report line
+CHECKS = [
+    ("setup SS", "setup_slack_func_SS_ns", "slow max"),
+    ("hold SS", "hold_slack_func_SS_ns", "slow min"),
+    ("hold FF", "hold_slack_func_FF_ns", "fast min"),
+]
+
+
+class ReportError(Exception):
+    pass
+
+
+def open_text(path):
+    return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+
+
+def read_leakage(path):
+    """Leakage of each cell in uW: cell_leakage_power, else the unconditional
+    leakage_power groups, else the mean of the state-dependent ones."""
+    cells = {}
+    scale = None
+    cell = None
+    group = None
+    with open_text(path) as liberty:
+        for line in liberty:
+            text = line.strip()
+            match = re.match(r'leakage_power_unit\s*:\s*"?1(\w+)"?', text)
+            if match:
+                if match.group(1) not in UNITS:
+                    raise ReportError(f"{path}: leakage unit {match.group(1)}")
+                scale = UNITS[match.group(1)]
+                continue
+            match = re.match(r'cell\s*\(\s*"?([^")]+)"?\s*\)', text)
+            if match:
+                cell = {"total": None, "plain": [], "states": collections.defaultdict(float)}
+                cells[match.group(1)] = cell
+                continue
+            if cell is None:
+                continue
+            if text.startswith("leakage_power"):
+                group = {"value": None, "when": None}
+                continue
+            if group is not None:
+                match = re.match(r"(value|when)\s*:\s*(.+?)\s*;", text)
+                if match:
+                    group[match.group(1)] = match.group(2).strip('"')
+                elif text.startswith("}"):
+                    if group["value"] is None:
+                        raise ReportError(f"{path}: leakage_power without a value")
+                    if group["when"] is None:
+                        cell["plain"].append(float(group["value"]))
+                    else:
+                        cell["states"][group["when"]] += float(group["value"])
+                    group = None
+                continue
+            match = re.match(r"cell_leakage_power\s*:\s*([-0-9.eE+]+)", text)
+            if match:
+                cell["total"] = float(match.group(1))
+    if scale is None:
+        raise ReportError(f"{path}: no leakage_power_unit")
+    leakage = {}
+    for name, cell in cells.items():
+        if cell["total"] is not None:
+            value = cell["total"]
+        elif cell["plain"]:
+            value = sum(cell["plain"])
+        elif cell["states"]:
+            value = sum(cell["states"].values()) / len(cell["states"])
+        else:
+            continue
+        leakage[name] = value * scale
+    return leakage
+
+
+def typical_leakage(lib_dir):
+    leakage = {}
+    for family in FAMILIES:
+        for vt in VT_NAMES.values():
+            paths = glob.glob(os.path.join(lib_dir, f"asap7sc7p5t_{family}_{vt}_TT_nldm_*.lib*"))
+            if len(paths) != 1:
+                raise ReportError(f"expected one TT Liberty for {family} {vt} in {lib_dir}, found {len(paths)}")
+            leakage.update(read_leakage(paths[0]))
+    srams = {}
+    for sram in SRAMS:
+        values = read_leakage(os.path.join(lib_dir, f"{sram}.lib"))
+        if sram not in values:
+            raise ReportError(f"{sram}.lib has no leakage for {sram}")
+        srams[sram] = values[sram]
+    return leakage, srams
+
+
+def clock_tree(design):
+    """Buffers, inverters and clock gates reached from the clk port through
+    their clock inputs, as the clock tree stage marks them."""
+    pin_net = {}
+    for net, terms in design.nets.items():
+        for term in terms:
+            pin_net[term] = net
+    through = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "HB": ("A", "Y"), "ICG": ("CLK", "GCLK")}
+    start = [net for net, terms in design.nets.items() if ("PIN", "clk") in terms]
+    if len(start) != 1:
+        raise ReportError("no single net on the clk port")
+    cells = set()
+    nets = start
+    while nets:
+        following = []
+        for net in nets:
+            for inst, pin in design.nets[net]:
+                master = design.components.get(inst, ("",))[0]
+                kind = re.match(r"(BUF|INV|HB|ICG)", master)
+                if not kind or inst in cells or pin != through[kind.group(1)][0]:
+                    continue
+                cells.add(inst)
+                output = pin_net.get((inst, through[kind.group(1)][1]))
+                if output:
+                    following.append(output)
+        nets = following
+    return cells
+
+
+def flow_slack(path):
+    if not os.path.exists(path):
+        raise ReportError(f"no flow report {path}")
+    text = open(path).read()
+    slack = {}
+    for name, _, line in CHECKS:
+        match = re.search(r"^%s wns_ps\s+(-?[0-9.]+)" % line, text, re.M)
+        if not match:
+            raise ReportError(f"{path} has no line '{line} wns_ps'")
+        slack[name] = float(match.group(1))
+    return slack
+
+
+def signoff_slack(path, def_path):
+    """Sign-off's figures in ps, if its report.json was made from this DEF."""
+    if not path or not os.path.exists(path):
+        return None
+    report = json.load(open(path))
+    digest = hashlib.sha256()
+    with open(def_path, "rb") as design:
+        for block in iter(lambda: design.read(1 << 20), b""):
+            digest.update(block)
+    if digest.hexdigest() not in report.get("inputs", {}).values():
+        return None
+    figures = report.get("figures", {})
+    if not all(figure in figures for _, figure, _ in CHECKS):
+        return None
+    return {name: 1000.0 * figures[figure] for name, figure, _ in CHECKS}
+
+
+def summary(def_path, leakage, srams):
+    design = Def(def_path)
+    tree = clock_tree(design)
+    counts = {"all": collections.Counter(), "logic": collections.Counter()}
+    power = collections.Counter()
+    macros = collections.Counter()
+    for inst, (master, _) in design.components.items():
+        if master in SRAMS:
+            macros[master] += 1
+            continue
+        if is_physical(master):
+            continue
+        kind = flavor(master)
+        if not kind:
+            raise ReportError(f"{def_path}: {master} is neither a standard cell of a known flavour nor an SRAM")
+        if master not in leakage:
+            raise ReportError(f"{def_path}: no TT leakage for {master}")
+        counts["all"][kind] += 1
+        if inst not in tree:
+            counts["logic"][kind] += 1
+        power[kind] += leakage[master]
+        if inst in tree:
+            power["tree"] += leakage[master]
+    if not macros:
+        raise ReportError(f"{def_path}: no SRAM instance")
+    return {
+        "counts": counts,
+        "tree": len(tree),
+        "power": power,
+        "sram_power": sum(srams[m] * n for m, n in macros.items()),
+        "macros": macros,
+    }
+
+
+def share(counter, kind):
+    total = sum(counter.values())
+    return 100.0 * counter[kind] / total if total else 0.0
+
+
+def table(rows, header):
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(str(h).ljust(w) for h, w in zip(header, widths)), rule]
+    for row in rows:
+        lines.append("  ".join(str(c).ljust(w) for c, w in zip(row, widths)))
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("before_def")
+    parser.add_argument("after_def")
+    parser.add_argument("--flow-before", required=True, help="stage report of the closed database")
+    parser.add_argument("--flow-after", required=True, help="stage report of the recovered database")
+    parser.add_argument("--signoff-before", help="sign-off report.json of the closed database")
+    parser.add_argument("--signoff-after", help="sign-off report.json of the recovered database")
+    parser.add_argument("--lib-dir", default=LIB_DIR)
+    parser.add_argument("-o", "--output", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        leakage, srams = typical_leakage(arguments.lib_dir)
+        before = summary(arguments.before_def, leakage, srams)
+        after = summary(arguments.after_def, leakage, srams)
+        slack = []
+        for def_path, flow, signoff in (
+            (arguments.before_def, arguments.flow_before, arguments.signoff_before),
+            (arguments.after_def, arguments.flow_after, arguments.signoff_after),
+        ):
+            figures = signoff_slack(signoff, def_path)
+            if figures is not None:
+                slack.append((figures, f"sign-off, {signoff}"))
+            else:
+                slack.append((flow_slack(flow), f"flow, {flow}"))
+    except (OSError, ValueError, KeyError, ReportError) as error:
+        sys.exit(f"vt_report: {error}")
+
+    names = [os.path.splitext(os.path.basename(p))[0] for p in (arguments.before_def, arguments.after_def)]
+    lines = [
+        "Vt mix and TT leakage before and after the Vt recovery",
+        "======================================================",
+        "",
+        f"Written by flow/vt_report.py from {arguments.before_def} and {arguments.after_def}.",
+        "",
+        "Standard cells by threshold flavour. Taps and fill are left out, and the",
+        f"clock tree ({before['tree']} cells before, {after['tree']} after) is counted in the first table.",
+        "",
+    ]
+    for key, title in (("all", "All standard cells"), ("logic", "Without the clock tree")):
+        rows = []
+        for kind in ("R", "L", "SL"):
+            rows.append([VT_NAMES[kind]] + [
+                "%d (%.1f %%)" % (s["counts"][key][kind], share(s["counts"][key], kind)) for s in (before, after)])
+        rows.append(["total"] + ["%d" % sum(s["counts"][key].values()) for s in (before, after)])
+        lines += [title, "-" * len(title), ""] + table(rows, ["Vt"] + names) + [""]
+
+    standard = [sum(s["power"][k] for k in VT_NAMES) / 1000.0 for s in (before, after)]
+    rows = [[VT_NAMES[k]] + ["%.4f" % (s["power"][k] / 1000.0) for s in (before, after)] for k in ("R", "L", "SL")]
+    rows.append(["standard cells"] + ["%.4f" % v for v in standard])
+    rows.append(["of which clock tree"] + ["%.4f" % (s["power"]["tree"] / 1000.0) for s in (before, after)])
+    rows.append(["SRAMs (estimate)"] + ["%.4f" % (s["sram_power"] / 1000.0) for s in (before, after)])
+    rows.append(["total"] + ["%.4f" % (v + s["sram_power"] / 1000.0) for v, s in zip(standard, (before, after))])
+    sram_counts = ", ".join(f"{n} {m}" for m, n in sorted(after["macros"].items()))
+    lines += ["Leakage at TT, mW", "-----------------", ""] + table(rows, ["Cells"] + names) + [
+        "",
+        "Standard cells take their leakage from the kit's TT Liberty (0.7 V, 25 C).",
+        f"The SRAMs ({sram_counts}) are an estimate from the",
+        "fakeram model, which has a typical view only.",
+        "",
+    ]
+
+    rows = [[name] + ["%+.1f" % s[0][name] for s in slack] for name, _, _ in CHECKS]
+    lines += ["Worst slack, ps", "---------------", ""] + table(rows, ["Check"] + names) + [""]
+    lines += [f"{n}: {source}" for n, (_, source) in zip(names, slack)] + [""]
+
+    after_all = after["counts"]["all"]
+    targets = [
+        ("SLVT share at most %.0f %%" % SLVT_MOST, "%.1f %%" % share(after_all, "SL"), share(after_all, "SL") <= SLVT_MOST),
+        ("RVT share at least %.0f %%" % RVT_LEAST, "%.1f %%" % share(after_all, "R"), share(after_all, "R") >= RVT_LEAST),
+        ("standard-cell TT leakage below before", "%.4f against %.4f mW" % (standard[1], standard[0]),
+         standard[1] < standard[0]),
+    ]
+    targets += [(f"{name} slack at least 0", "%+.1f ps" % slack[1][0][name], slack[1][0][name] >= 0)
+                for name, _, _ in CHECKS]
+    rows = [[target, value, "met" if met else "MISSED"] for target, value, met in targets]
+    lines += ["Targets after the recovery", "--------------------------", ""] + table(rows, ["Target", "Measured", ""])
+
+    with open(arguments.output, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    missed = [target for target, _, met in targets if not met]
+    if missed:
+        sys.exit("vt_report: missed " + "; ".join(missed))
+
+
+if __name__ == "__main__":
+    main()
