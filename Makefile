@@ -14,7 +14,8 @@ VIEWER     ?= openroad
 export LAYOUT_DIR THREADS NETLIST SDC
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
-	ci function-checks place-gate eco-gate vt-mix routed-picture cts route finish eco gds clock-report equivalence signoff
+	ci function-checks place-gate eco-gate vt-mix cts route finish eco gds clock-report equivalence signoff \
+	signoff-closed signoff-recovered equivalence-recovered recover-gate
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -118,11 +119,13 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.key | $(LAYOUT_DIR)/9_eco.odb
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 # Own clock measurement, every corner, fails on insertion > 380 ps or skew > 60 ps
-clock-report: $(LAYOUT_DIR)/9_eco.odb
+CLOCK_DESIGN ?= 9_eco
+
+clock-report: $(LAYOUT_DIR)/$(CLOCK_DESIGN).odb
 	@status=0; for corner in slow fast typical; do \
-	  CORNER=$$corner CLOCK_DESIGN=9_eco SDC=constraints/func.sdc $(LAYOUT) flow/clock_report.tcl \
-	    > $(LAYOUT_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
-	  sed -n '1,8p' $(LAYOUT_DIR)/reports/clock_$$corner.rpt; \
+	  CORNER=$$corner CLOCK_DESIGN=$(CLOCK_DESIGN) SDC=constraints/func.sdc $(LAYOUT) flow/clock_report.tcl \
+	    > $(LAYOUT_DIR)/logs/clock_$(CLOCK_DESIGN)_$$corner.log 2>&1 || status=1; \
+	  sed -n '1,8p' $(LAYOUT_DIR)/reports/clock_$(CLOCK_DESIGN)_$$corner.rpt; \
 	done; exit $$status
 
 cts: $(LAYOUT_DIR)/5_cts.odb
@@ -173,18 +176,37 @@ function-checks:
 equivalence: $(LAYOUT_DIR)/9_eco.odb
 	$(EQUIVALENCE) $(LAYOUT_DIR)/9_eco.v $(SYNTH_DIR)/hints build/equivalence
 
-ci: model schedule unit function-checks place check-floorplan place-gate early route eco eco-gate equivalence
+equivalence-recovered: $(LAYOUT_DIR)/10_recovered.odb
+	$(EQUIVALENCE) $(LAYOUT_DIR)/10_recovered.v $(SYNTH_DIR)/hints build/equivalence-recovered
+
+recover-gate: $(LAYOUT_DIR)/10_recovered.odb
+	$(PYTHON) flow/slack_gate.py recover $(LAYOUT_DIR)/reports/10_recovered.rpt
+
+ci: model schedule unit function-checks place check-floorplan place-gate early route eco eco-gate equivalence \
+	recover recover-gate
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff
 
 # Sign-off of the whole design from this checkout, with the project's own
 # checks beside it: clock insertion and skew, scan shift through every chain,
-# the netlist after reset, and the routed netlist against the RTL.
-SIGNOFF_FLAGS ?=
+# the netlist after reset, and the routed netlist against the RTL. The closed
+# layout is signed off first, then the Vt-recovered one, under the same
+# limits, and the hand-off views are written from the recovered one.
+RECOVERED_CONFIG ?= signoff/garcinia_ntt_recovered.toml
+SIGNOFF_FLAGS    ?=
+RECOVERED_FLAGS  ?= $(SIGNOFF_FLAGS)
+
+signoff: signoff-closed signoff-recovered handoff
 
 # The netlist checks run in a second make, which finds the layout's newest
 # checkpoint only once the layout exists.
-signoff: eco gds check-floorplan vt-mix clock-report equivalence
+signoff-closed: eco gds check-floorplan vt-mix clock-report equivalence
 	$(MAKE) scan-check reset-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-recovered: signoff-closed recover recovered-gds equivalence-recovered
+	$(MAKE) clock-report CLOCK_DESIGN=10_recovered
+	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/10_recovered.odb
+	signoff run $(RECOVERED_CONFIG) -j $(THREADS) $(RECOVERED_FLAGS)
+	$(MAKE) vt-report

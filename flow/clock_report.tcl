@@ -187,7 +187,7 @@ foreach name [lsort -unique $port_cells] {
 }
 
 # Report
-set report [open $reports/clock_$corner.rpt w]
+set report [open $reports/clock_${design}_$corner.rpt w]
 set summary {}
 lappend summary "corner $corner, $parasitics parasitics, no derates, rising edge of clk, times in ps"
 lappend summary [format "sinks: %d registers, %d SRAM clock pins, %d clock gates; %d tree buffers and inverters" \

@@ -3,9 +3,8 @@
 PYTHON     ?= python3
 LAYOUT_DIR ?= build/layout
 
-# The source database. Once the Vt recovery stage exists, HANDOFF_DESIGN
-# becomes 10_recovered.
-HANDOFF_DESIGN ?= 9_eco
+# The source database, the layout after the Vt recovery
+HANDOFF_DESIGN ?= 10_recovered
 HANDOFF_DIR    ?= build/handoff
 
 HANDOFF_SOURCE = $(LAYOUT_DIR)/$(HANDOFF_DESIGN)
