@@ -59,11 +59,10 @@ block must lie exactly on a pin of its own net.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from one routed
-database of the layout flow and then checks them against each other. The
-database is chosen with ``HANDOFF_DESIGN``. It is ``9_eco``, the layout after
-the timing ECO, until the Vt recovery stage writes ``10_recovered``, and
-``HANDOFF_DIR`` moves the output.
+``make handoff`` writes the views into ``build/handoff`` from the released
+layout, ``10_recovered`` (the layout after the Vt recovery), and then checks
+them against each other. ``HANDOFF_DESIGN`` chooses another database of the
+layout flow and ``HANDOFF_DIR`` moves the output.
 
 ==========================  ===================================================
 File                        Contents and use at the chip top
@@ -105,19 +104,21 @@ the model as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``. Setup and hold at an input are counted from the ``clk`` pin, so a
 setup below zero means that data may arrive after the clock edge at the pin.
 
-These are the main figures of the models written from ``9_eco``, for a sharp
-clock edge and the smallest load in the tables.
+These are the main figures of the models written from ``10_recovered``
+(``make handoff`` at commit d32cd54). Each is the first point of its tables,
+at zero input transition and the smallest load, and the larger of rise and
+fall.
 
 ==================================  ===========  ===========
 Figure                              SS           FF
 ==================================  ===========  ===========
-``clk`` to the registers            245-290 ps   174-208 ps
-Minimum period                      664 ps       525 ps
-``clk`` to ``out_*``, latest        577 ps       339 ps
-``clk`` to ``in_ready``, latest     511 ps       308 ps
+``clk`` to the registers            245-308 ps   174-224 ps
+Minimum period                      670 ps       532 ps
+``clk`` to ``out_*``, latest        588 ps       343 ps
+``clk`` to ``in_ready``, latest     474 ps       290 ps
 Setup at ``in_*``, largest          -67 ps       -89 ps
 Hold at ``in_*``, largest           178 ps       152 ps
-Setup and hold at ``out_ready``     56, 145 ps   7, 124 ps
+Setup and hold at ``out_ready``     69, 145 ps   9, 124 ps
 ==================================  ===========  ===========
 
 The kit's extraction rules hold one RC model and its layer values are a

@@ -16,3 +16,7 @@ route-5,df4ce29,timing ECO,+13.7,0,+7.1,55 tracks,0,,65475,104-pitch bank step; 
 clock-5,53eab76,clock report,,,,,,,,insertion 312/217/248 ps and skew 34/28/28 ps at SS/FF/TT over every register and SRAM clock pin
 scan-5,53eab76,scan and reset checks,,,,,,,,20 chains of 459 to 460 shifted at 5 ns; SRAM enables low; reset table met from all X
 signoff-6,53eab76,sign-off,+19.1,0,+7.0,55 tracks,42 (M4.S.2),9322.7,65475,SIGNOFF OPEN: 27 passed; IR 2.13%; only M4.S.2 in the tables' abstract open
+drc-black-box,21f1947,sign-off drc and lvs,,,,,0,,,SRAMs streamed as empty cells: M4.S.2 gone on the default draw; lvs takes them as black boxes
+drc-seed1,21f1947,sign-off drc,,,,,0,,,seed 1: 124 windows; 68 not drawn before; no marker
+signoff-7,8f143be,sign-off,+19.1,0,+7.0,55 tracks,0,9322.7,65475,SIGNOFF PASS from a clean clone with --record; own checks passed; lock N/A outside the project folder
+recovery-dev,67d25b0,Vt recovery,+8.0,0,+7.0,,,,65475,margins 5/3 ps gave sign-off +1.6 ps; 8/4 ps gave sign-off +8.9 ps (slack; frozen; equiv; placement; routing)
