@@ -307,6 +307,24 @@ Vt swap. The 18 SRAM clock pins hang on the register tree. Insertion delay
 is at most 380 ps and skew at most 60 ps at every corner, over every
 register and SRAM clock pin (``flow/clock_report.tcl``).
 
+Vt recovery
+^^^^^^^^^^^
+
+The product mix allows at most 25% SLVT and asks for at least 35% RVT of the
+standard cells, clock tree included. The timing ECO leaves the layout with
+cells of all three flavours wherever repair put them, so a last stage on the
+routed database (``flow/vt_recovery.tcl``) raises the threshold of every cell
+whose slack allows it, SLVT to LVT and LVT to RVT. The flavours share a
+footprint and pin shapes, so no cell moves and no wire changes. Clock gates,
+clock buffers and inverters, and dont_touch cells keep their flavour.
+
+The stage keeps 8 ps of setup slack at SS and 4 ps of hold slack at SS and
+FF in the flow's own timing. Against sign-off the flow read up to 5.6 ps of
+setup too much (on a bank SRAM's read path, whose nets sign-off extracts
+with about 7% more capacitance) and up to 1.5 ps of hold, and each margin is
+that error rounded up plus 2 ps. Sign-off then reads +8.9 ps of setup and
++6.9 ps of hold.
+
 GDS
 ^^^
 
