@@ -20,3 +20,7 @@ drc-black-box,21f1947,sign-off drc and lvs,,,,,0,,,SRAMs streamed as empty cells
 drc-seed1,21f1947,sign-off drc,,,,,0,,,seed 1: 124 windows; 68 not drawn before; no marker
 signoff-7,8f143be,sign-off,+19.1,0,+7.0,55 tracks,0,9322.7,65475,SIGNOFF PASS from a clean clone with --record; own checks passed; lock N/A outside the project folder
 recovery-dev,67d25b0,Vt recovery,+8.0,0,+7.0,,,,65475,margins 5/3 ps gave sign-off +1.6 ps; 8/4 ps gave sign-off +8.9 ps (slack; frozen; equiv; placement; routing)
+drc-seed8,21f1947,sign-off drc,,,,,0,,,seed 8: 124 windows; no marker
+drc-seed21,21f1947,sign-off drc,,,,,0,,,seed 21: 124 windows; no marker
+signoff-8,9272c77,sign-off,+19.1,0,+7.0,55 tracks,0,9322.7,65475,closed layout in make signoff from a clean clone; SIGNOFF PASS 28 passed with the lock compared; own checks passed
+signoff-9,9272c77,sign-off,+8.9,0,+6.9,55 tracks,0,9322.7,65475,recovered layout with --record in the same build; SIGNOFF PASS 29 passed; frozen 7 of 7; Vt 8.0% SLVT 66.2% RVT; TT leakage 0.168 from 0.265 mW; views PASS

@@ -14,3 +14,18 @@ garcinia_ntt,setup_slack_ns,0.019108
 garcinia_ntt,synth_cells,49575
 garcinia_ntt,timed_endpoints,47338
 garcinia_ntt,wire_length_um,1.37997e+06
+garcinia_ntt_recovered,bench_cycles_per_block,64
+garcinia_ntt_recovered,bench_lanes,4
+garcinia_ntt_recovered,cell_area_um2,9322.71
+garcinia_ntt_recovered,core_area_um2,29772.9
+garcinia_ntt_recovered,die_area_um2,58273.5
+garcinia_ntt_recovered,excepted_endpoints,0
+garcinia_ntt_recovered,exceptions,1
+garcinia_ntt_recovered,hold_slack_ns,0.006881
+garcinia_ntt_recovered,lane_cycles_per_block,256
+garcinia_ntt_recovered,period_ns,0.678
+garcinia_ntt_recovered,power_mw,187.223
+garcinia_ntt_recovered,setup_slack_ns,0.008918
+garcinia_ntt_recovered,synth_cells,49575
+garcinia_ntt_recovered,timed_endpoints,47338
+garcinia_ntt_recovered,wire_length_um,1.37997e+06
