@@ -43,3 +43,46 @@ cells of 187 master pairs, and 18,598 were taken back. The clock tree keeps
 its 2,031 SLVT cells, which hold 0.071 mW of the leakage before and after.
 ``flow/check_flavours.py`` found the size and pin shapes of all 187 pairs
 equal, so no wire was touched and the GDS is streamed again from the new DEF.
+
+Sign-off
+--------
+
+In the clean build of commit 9272c77, ``make signoff`` signed off the closed
+layout (``signoff-8``) and the recovered one (``signoff-9``, with
+``--record``). The recovered configuration holds the same locked limits and
+a frozen table against ``9_eco``. ``make vt-report`` then wrote this report
+(excerpt of ``build/layout/reports/vt_report.rst``), with both slack columns
+from the sign-off runs.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PASS garcinia_ntt_recovered: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   Leakage at TT, mW        9_eco   10_recovered
+   RVT                      0.0061  0.0072
+   LVT                      0.0302  0.0293
+   SLVT                     0.2290  0.1312
+   standard cells           0.2652  0.1676
+   of which clock tree      0.0707  0.0707
+   SRAMs (estimate)         2.3202  2.3202
+
+   Worst slack, ps          9_eco   10_recovered
+   setup SS                 +19.1   +8.9
+   hold SS                  +20.3   +21.8
+   hold FF                  +7.0    +6.9
+
+Standard cells take their leakage from the kit's TT Liberty (0.7 V, 25 C).
+The SRAM figure comes from the fakeram model, which has a typical view
+only, so it is an estimate. The recovery gave up 10.2 ps of setup slack at
+SS for 37% less standard-cell leakage. The worst setup paths are still the
+bank SRAMs' read paths into the crossbar (``make worst-paths`` on the
+recovered run):
+
+.. code-block:: text
+
+   g_bank[2].u_bank.u_macro   u_crossbar.lane_lower[111]$_DFF_P_         8.9  SRAM read
+   g_bank[13].u_bank.u_macro  u_crossbar.lane_lower[121]$_DFF_P_         8.9  SRAM read
+   g_bank[5].u_bank.u_macro   u_crossbar.upper_word[144]$_DFF_P_         9.2  SRAM read
+   u_crossbar.lane_upper[98]$_DFF_P_  u_crossbar.lane_lower[109]$_DFF_P_   6.9  scan (hold, FF)

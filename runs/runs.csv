@@ -18,9 +18,14 @@ scan-5,53eab76,scan and reset checks,,,,,,,,20 chains of 459 to 460 shifted at 5
 signoff-6,53eab76,sign-off,+19.1,0,+7.0,55 tracks,42 (M4.S.2),9322.7,65475,SIGNOFF OPEN: 27 passed; IR 2.13%; only M4.S.2 in the tables' abstract open
 drc-black-box,21f1947,sign-off drc and lvs,,,,,0,,,SRAMs streamed as empty cells: M4.S.2 gone on the default draw; lvs takes them as black boxes
 drc-seed1,21f1947,sign-off drc,,,,,0,,,seed 1: 124 windows; 68 not drawn before; no marker
+make-signoff-1,cb915b1,own checks,,,,,,,,make signoff in a clean clone stopped at the scan check: the netlist name was taken before the layout existed; fixed by a second make (8f143be)
 signoff-7,8f143be,sign-off,+19.1,0,+7.0,55 tracks,0,9322.7,65475,SIGNOFF PASS from a clean clone with --record; own checks passed; lock N/A outside the project folder
 recovery-dev,67d25b0,Vt recovery,+8.0,0,+7.0,,,,65475,margins 5/3 ps gave sign-off +1.6 ps; 8/4 ps gave sign-off +8.9 ps (slack; frozen; equiv; placement; routing)
+signoff-recovered-1,d32cd54,sign-off,+8.9,0,+6.9,55 tracks,0,9322.7,65475,recovered layout in the working tree: every check passed but record (no row for the new configuration yet)
 drc-seed8,21f1947,sign-off drc,,,,,0,,,seed 8: 124 windows; no marker
 drc-seed21,21f1947,sign-off drc,,,,,0,,,seed 21: 124 windows; no marker
+make-signoff-2,9272c77,sign-off,,,,,,,,first clean make signoff of both layouts stopped when the disk filled with the window clips of DRC seed runs; the clips were deleted and the run started again
 signoff-8,9272c77,sign-off,+19.1,0,+7.0,55 tracks,0,9322.7,65475,closed layout in make signoff from a clean clone; SIGNOFF PASS 28 passed with the lock compared; own checks passed
 signoff-9,9272c77,sign-off,+8.9,0,+6.9,55 tracks,0,9322.7,65475,recovered layout with --record in the same build; SIGNOFF PASS 29 passed; frozen 7 of 7; Vt 8.0% SLVT 66.2% RVT; TT leakage 0.168 from 0.265 mW; views PASS
+make-signoff-3,9272c77,sign-off,,,,,,,,the recovered run with --release and --record together stopped with SIGNOFF ERROR: a release compares with the committed record; run separately
+release-1,1c7db5c,sign-off,+8.9,0,+6.9,55 tracks,0,9322.7,65475,recovered layout with --release on the clean build of 9272c77; SIGNOFF PASS 30 passed; record 17 of 17
