@@ -160,8 +160,9 @@ Clock pin                  ``clk`` at the northwest corner, on M5 at the
 
 The top's clock must reach the ``clk`` pin aligned with the neighbouring
 engines, because the block's insertion delay is fixed by its own tree. The
-block's static drop was 2.13% with bumps straight over its M9 straps, so the
-drop from the bumps to those straps must fit in the top's own share.
+block's static drop was 2.11% (run ``release-1``) with bumps straight over
+its M9 straps, so the drop from the bumps to those straps must fit in the
+top's own share.
 
 Checks of the views
 ^^^^^^^^^^^^^^^^^^^
