@@ -86,3 +86,12 @@ recovered run):
    g_bank[13].u_bank.u_macro  u_crossbar.lane_lower[121]$_DFF_P_         8.9  SRAM read
    g_bank[5].u_bank.u_macro   u_crossbar.upper_word[144]$_DFF_P_         9.2  SRAM read
    u_crossbar.lane_upper[98]$_DFF_P_  u_crossbar.lane_lower[109]$_DFF_P_   6.9  scan (hold, FF)
+
+Own checks seen to fail
+-----------------------
+
+``flow/check_flavours.py`` stopped with "pin shapes differ: A" (exit 1) on a
+copy of the RVT LEF with one pin rectangle of AND2x2_ASAP7_75t_R moved, on a
+truncated LEF, and when given the same DEF twice ("no master differs").
+``flow/vt_report.py`` reported the leakage target as missed (exit 1) with the
+two layouts swapped, and stopped on a stage report without its FF hold line.

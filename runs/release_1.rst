@@ -37,3 +37,31 @@ TT leakage, std. cells     0.265 mW         0.168 mW
 Not covered by this run: the drc check's draw of 124 windows (see the
 record of the DRC windows), and the SRAMs' timing and power, which rest on
 the typical-only fakeram models and are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` in the same build wrote the views from ``10_recovered``
+and checked them against each other:
+
+.. code-block:: text
+
+   views: 563 ports, 3376 tables at SS and 3376 at FF, 37973 points compared, die 274.59 by 212.22 um
+   VIEWS PASS
+
+``flow/check_views.py`` was run on doctored copies of the views of the
+closed layout, and each failed as it should:
+
+==========================================  ==========================================  ====
+Bad input                                   Message                                     Exit
+==========================================  ==========================================  ====
+LEF with SIZE 274.59 BY 210.00              LEF SIZE ... differs from the die           1
+FF max_clock_tree_path set to 400 ps        ... 289.92 at SS, 400.00 at FF              1
+netlist without ``in_data[255]``, and       in_data[255]: in the LEF, not in the        1
+``out_valid`` as an input                   netlist; out_valid: input in the netlist
+SS and FF files swapped                     fails on the clock tree paths               1
+LEF without the VSS pin                     VSS: no GROUND pin in the LEF               1
+truncated Liberty file                      cannot check: ... cannot read the           2
+                                            statement
+missing LEF                                 cannot check: No such file or directory     2
+==========================================  ==========================================  ====
