@@ -35,7 +35,7 @@ RVT                        36,516 (55.8%)     43,347 (66.2%)
 LVT                        18,226 (27.8%)     16,884 (25.8%)
 SLVT                       10,733 (16.4%)     5,244 (8.0%)
 SLVT without clock tree    13.7%              5.1%
-TT leakage, standard cells 0.265 mW           0.168 mW
+TT leakage, std. cells     0.265 mW           0.168 mW
 =========================  =================  =================
 
 5,489 swaps from SLVT to LVT and 6,831 from LVT to RVT were kept, in 11,440

@@ -16,7 +16,7 @@ emitter            4,921     1,607
 crossbar           3,299     1,049
 ingress            3,140     1,699
 sequencer          1,047     388
-each bank (x16)    about 300 9
+each bank (x16)    ~300      9
 =================  ========  =========
 
 The worst path ran from the crossbar's half select through a 2:1 mux that
