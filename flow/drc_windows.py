@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Which of the die's DRC windows the sign-off runs' drc folders cover."""
+"""Which of the die's DRC windows the sign-off runs' drc folders cover.
+
+Each argument is either a run's drc folder, whose window clips are read, or
+a list that --list wrote for one folder earlier (a file ending in .txt), so
+that the clips, 1.4 GB a run, need not be kept.
+"""
 
 import argparse
 import glob
@@ -44,14 +49,45 @@ def window_of(path, width, height, columns, rows):
     return column, row
 
 
+# A saved list: the first two lines that --list prints for one folder, and
+# optionally the summary lines after them. Any other line is an error.
+def read_list(path, columns, rows):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if len(lines) < 2:
+        sys.exit(f"{path}: not a saved window list")
+    head = re.fullmatch(r"(\S+): (\d+) windows, \d+ not drawn before", lines[0])
+    if not head:
+        sys.exit(f"{path}: unparsed line: {lines[0]}")
+    windows = set()
+    for token in lines[1].split():
+        match = re.fullmatch(r"(\d+),(\d+)", token)
+        if not match:
+            sys.exit(f"{path}: unparsed window {token!r}")
+        column, row = int(match.group(1)), int(match.group(2))
+        if not (column < columns and row < rows):
+            sys.exit(f"{path}: window {token} lies outside the die")
+        windows.add((column, row))
+    if len(windows) != int(head.group(2)):
+        sys.exit(f"{path}: {len(windows)} windows listed, {head.group(2)} stated")
+    for line in lines[2:]:
+        if not re.match(r"(covered \d+ of \d+ windows|missing: )", line):
+            sys.exit(f"{path}: unparsed line: {line}")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="the layout's DEF, for the die size")
-    parser.add_argument("drc_dirs", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("drc_dirs", nargs="+",
+                        help="drc folders of sign-off runs, or lists saved by --list")
     parser.add_argument("--require-all", action="store_true",
                         help="fail unless every window is covered")
     parser.add_argument("--list", action="store_true",
                         help="print each folder's windows as column,row")
+    parser.add_argument("--map", action="store_true",
+                        help="print the die's windows, north row first, with the "
+                             "number of runs that drew each (+ for over 9, . for none)")
     arguments = parser.parse_args()
 
     width, height = die_size(arguments.def_file)
@@ -59,12 +95,15 @@ def main():
     rows = math.ceil(height / WINDOW_UM)
     covered = {}
     for folder in arguments.drc_dirs:
-        paths = glob.glob(os.path.join(folder, "window*.gds"))
-        if not paths:
-            sys.exit(f"{folder}: no window clips")
-        windows = {window_of(path, width, height, columns, rows) for path in paths}
-        if len(windows) != len(paths):
-            sys.exit(f"{folder}: {len(paths)} clips map to {len(windows)} windows")
+        if folder.endswith(".txt"):
+            windows = read_list(folder, columns, rows)
+        else:
+            paths = glob.glob(os.path.join(folder, "window*.gds"))
+            if not paths:
+                sys.exit(f"{folder}: no window clips")
+            windows = {window_of(path, width, height, columns, rows) for path in paths}
+            if len(windows) != len(paths):
+                sys.exit(f"{folder}: {len(paths)} clips map to {len(windows)} windows")
         new = windows - set().union(*covered.values()) if covered else windows
         covered[folder] = windows
         print(f"{folder}: {len(windows)} windows, {len(new)} not drawn before")
@@ -76,6 +115,12 @@ def main():
     missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - union)
     print(f"covered {len(union)} of {total} windows ({columns} x {rows} of "
           f"{width / columns:.3f} x {height / rows:.3f} um)")
+    if arguments.map:
+        for row in reversed(range(rows)):
+            counts = [sum((column, row) in windows for windows in covered.values())
+                      for column in range(columns)]
+            print(f"{row:3d} " + "".join("." if n == 0 else str(n) if n < 10 else "+"
+                                          for n in counts))
     if missing:
         print("missing: " + " ".join(f"{c},{r}" for c, r in missing))
     if arguments.require_all and missing:
