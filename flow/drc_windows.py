@@ -76,6 +76,29 @@ def read_list(path, columns, rows):
     return windows
 
 
+# The windows that flow/changed_windows.py printed: a summary line and a line
+# of windows. Any other line is an error.
+def read_required(path, columns, rows):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if len(lines) != 2:
+        sys.exit(f"{path}: {len(lines)} lines, not the two of a window list")
+    head = re.fullmatch(r"changed: \d+ instances swapped, (\d+) windows of (\d+)", lines[0])
+    if not head:
+        sys.exit(f"{path}: unparsed line: {lines[0]}")
+    if int(head.group(2)) != columns * rows:
+        sys.exit(f"{path}: a grid of {head.group(2)} windows, not {columns * rows}")
+    windows = set()
+    for token in lines[1].split():
+        match = re.fullmatch(r"(\d+),(\d+)", token)
+        if not match or not (int(match.group(1)) < columns and int(match.group(2)) < rows):
+            sys.exit(f"{path}: unparsed or outside window {token!r}")
+        windows.add((int(match.group(1)), int(match.group(2))))
+    if len(windows) != int(head.group(1)):
+        sys.exit(f"{path}: {len(windows)} windows listed, {head.group(1)} stated")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="the layout's DEF, for the die size")
@@ -85,6 +108,9 @@ def main():
                         help="fail unless every window is covered")
     parser.add_argument("--list", action="store_true",
                         help="print each folder's windows as column,row")
+    parser.add_argument("--require", metavar="FILE",
+                        help="fail unless the windows that flow/changed_windows.py "
+                             "wrote to FILE are covered (the others are not required)")
     parser.add_argument("--map", action="store_true",
                         help="print the die's windows, north row first, with the "
                              "number of runs that drew each (+ for over 9, . for none)")
@@ -125,6 +151,14 @@ def main():
         print("missing: " + " ".join(f"{c},{r}" for c, r in missing))
     if arguments.require_all and missing:
         sys.exit(f"{len(missing)} windows never drawn")
+    if arguments.require:
+        required = read_required(arguments.require, columns, rows)
+        left = sorted(required - union)
+        print(f"required {len(required)} windows of {arguments.require}, "
+              f"{len(required) - len(left)} covered")
+        if left:
+            sys.exit(f"{len(left)} required windows never drawn: "
+                     + " ".join(f"{c},{r}" for c, r in left))
 
 
 if __name__ == "__main__":
