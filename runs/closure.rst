@@ -82,12 +82,14 @@ FF in functional mode all end on the scan input of the next flop of a chain.
    u_twiddle.twiddle[61]$_DFF_P_                       u_twiddle.twiddle[60]$_DFF_P_               8.4  scan
    u_twiddle.u_multiply.full_product[9]$_DFFE_PP_      u_twiddle.u_multiply.group_low[16]$_DFFE_PP_  8.7  scan
 
-Not closed
-----------
+DRC over the whole die
+----------------------
 
 The drc check samples the die. Its default draw covers 124 of the 616
 windows of 10 um, and ``--seed`` draws others. The draw favours windows with
-standard cells, and the windows over the SRAM rows along the long edges come
-up in about one draw in twenty. The coverage that was reached is in the
-record of the DRC windows. Every window has not yet been drawn, so DRC over
-the whole die is not shown.
+standard cells, and the windows over the SRAMs and the twiddle tables come
+up in one draw in twenty to one in several hundred. Later runs of the drc
+check alone, on this layout, drew every window: 58 draws (``make
+drc-cover``, run ``drc-cover``) with no marker of a rule that the check
+judges. The seeds, the windows of each run and how the seeds were chosen
+are in the record of the DRC windows.

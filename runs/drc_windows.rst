@@ -8,69 +8,221 @@ draw. ``flow/drc_windows.py`` finds the window of each clip that a run writes
 and lists which windows a set of runs has covered.
 
 The draw is not uniform. It favours windows with standard cells, and the
-windows over the SRAM rows along the north and south edges come up in about
-one draw in twenty. We read the draws of seeds 2 to 85 from the clips that
-each run writes before its deck starts, and stopped those runs there, so they
-checked nothing. The clips of seed 8, read so, equal the windows of its full
-run. All 86 draws (the default and seeds 1 to 85) together reach 590 of the
-616 windows, and 26 windows are in none of them (``runs/drc_draws.txt`` lists
-every draw and those 26). Full coverage by seeds therefore needs seeds beyond
-85, and about 40 full runs at 8 to 15 minutes each.
+windows over the SRAMs and the twiddle tables come up in one draw in twenty
+to one in several hundred. The 58 full runs below drew every window of the
+closed layout at least once, and none found a marker of a rule that the
+check judges. ``make drc-cover`` repeats them (``mk/drc.mk``).
 
-Full runs
----------
+Choosing the seeds
+------------------
 
-Every run below is ``--only drc`` on the closed layout (``9_eco``, SRAMs
-streamed as black boxes) with its own ``--out``. The seeds after seed 1
-were chosen greedily from the read draws, each to add the most windows not
-yet covered.
+A run writes the clips of all its windows before its deck starts. Starting
+a run, waiting until its deck has started, listing the windows of its clips
+and stopping it there takes about 3 minutes on one core, against 15 to 25
+minutes on four cores for a full run, and checks nothing. The draws of seeds
+2 to 352, 354 and 5000 to 5003 were read so; 56 of these seeds also had a
+full run, and each of the 56 drew the same windows in both. All draws are in
+``runs/drc_draws.txt``.
 
-=======  =======  =====  ========  ======  ===============
-Seed     Windows  New    Covered   drc     Stock markers
-=======  =======  =====  ========  ======  ===============
-default  124      124    124       pass*   99743
-1        124      68     192       PASS    97449
-8        124      47     239       PASS    94922
-21       124      39     278       PASS    94436
-11       124      34     312       PASS    94304
-42       124      25     337       PASS    94085
-20       124      20     357       PASS    98488
-36       124      17     374       PASS    98764
-13       124      14     388       PASS    97221
-35       124      11     399       PASS    95760
-12       124      13     412       PASS    102107
-43       124      13     425       PASS    98726
-40       124      13     438       PASS    100762
-52       124      6      444       PASS    99097
-17       124      12     456       PASS    95187
-4        124      13     469       PASS    93181
-26       124      4      473       PASS    100394
-51       124      7      480       PASS    92390
-31       124      12     492       PASS    92575
-34       124      5      497       PASS    102560
-37       124      7      504       PASS    100089
-=======  =======  =====  ========  ======  ===============
+The full runs after seed 37 were chosen one at a time, each for the most
+windows that no finished or running full run had drawn, while the reading
+of draws went on. Window 15,3, over a bank SRAM, was in none of the draws of
+seeds up to 354 and came up in seed 5003. The last eleven runs each added
+one window.
 
-"drc" is the check's verdict with no marker of a rule that stock blocks do
-not break. The default draw (run ``drc-black-box``, marked \*) found no
-marker either, and failed only on the pending row of M4.S.2 that nothing
-failed under any more, which was then removed. The last column counts the
-markers in rules that stock blocks break too, which the check does not
-judge.
+Closed layout
+-------------
 
-The 21 full runs covered 504 of the 616 windows, and none found a marker
-of a rule that stock blocks do not break. These 112 windows (column,row) were
-not drawn by any of them:
+Every run is ``signoff run signoff/garcinia_ntt.toml -D layout=build/closed
+--only drc --seed N -j 3`` (or ``-j 4``) ``--out build/signoff/drc-seedN``
+on the closed layout (``9_eco``, DEF sha256 e8c85019..., SRAMs streamed as
+black boxes), in the order the runs ended; ``build/closed`` holds a copy of
+the layout's DEF and GDS. The default draw is the run of ``make drc-cover``
+on ``build/layout`` (the same DEF, its GDS streamed again), which drew the
+same windows as the earlier run ``drc-black-box``. "Markers" counts the
+markers of rules that the check judges (``drc_violations``), the last column
+those of the rules that stock blocks break too, which it does not judge
+(``drc_stock_markers``).
+
+=======  =====  ========  =======  =======  =============
+Seed     New    Covered   drc      Markers  Stock markers
+=======  =====  ========  =======  =======  =============
+default  124    124       pass     0        99743
+1        68     192       pass     0        97449
+8        47     239       pass     0        94922
+21       39     278       pass     0        94436
+11       34     312       pass     0        94304
+42       25     337       pass     0        94085
+20       20     357       pass     0        98488
+36       17     374       pass     0        98764
+13       14     388       pass     0        97221
+35       11     399       pass     0        95760
+12       13     412       pass     0        102107
+43       13     425       pass     0        98726
+40       13     438       pass     0        100762
+52       6      444       pass     0        99097
+17       12     456       pass     0        95187
+4        13     469       pass     0        93181
+26       4      473       pass     0        100394
+51       7      480       pass     0        92390
+31       12     492       pass     0        92575
+34       5      497       pass     0        102560
+37       7      504       pass     0        100089
+18       7      511       pass     0        92530
+2        6      517       pass     0        98176
+14       6      523       pass     0        96534
+95       7      530       pass     0        98859
+10       5      535       pass     0        100271
+89       5      540       pass     0        101199
+110      5      545       pass     0        101195
+28       4      549       pass     0        101641
+126      4      553       pass     0        98549
+88       4      557       pass     0        102477
+144      4      561       pass     0        96389
+6        3      564       pass     0        98360
+66       3      567       pass     0        95671
+102      3      570       pass     0        97327
+187      5      575       pass     0        99388
+115      3      578       pass     0        102869
+149      3      581       pass     0        99695
+196      3      584       pass     0        92222
+199      3      587       pass     0        99446
+233      5      592       pass     0        98362
+72       2      594       pass     0        97144
+105      2      596       pass     0        97460
+107      2      598       pass     0        93740
+170      2      600       pass     0        95233
+114      2      602       pass     0        96740
+203      2      604       pass     0        102527
+246      2      606       pass     0        92742
+3        1      607       pass     0        96815
+30       1      608       pass     0        94568
+67       1      609       pass     0        100041
+69       1      610       pass     0        97245
+135      1      611       pass     0        99901
+151      1      612       pass     0        97461
+162      1      613       pass     0        96019
+174      1      614       pass     0        94635
+270      1      615       pass     0        95685
+5003     1      616       pass     0        98515
+=======  =====  ========  =======  =======  =============
+
+``flow/drc_windows.py --map --require-all`` over the 58 saved lists: every
+window drawn, with the number of runs that drew each (north row first,
+column 0 at the west edge, + for ten or more).
 
 .. code-block:: text
 
-   1,0 2,0 4,0 6,0 10,0 11,0 13,0 14,0 16,0 18,0 23,0 25,0 27,0 5,1 6,1 7,1
-   10,1 11,1 13,1 15,1 27,1 0,2 1,2 2,2 5,2 6,2 9,2 12,2 13,2 15,2 16,2 24,2
-   25,2 27,2 1,3 7,3 10,3 11,3 13,3 14,3 15,3 27,3 0,4 1,4 2,4 15,4 1,5 2,5
-   26,5 27,5 1,6 0,7 1,7 4,7 14,7 26,7 27,7 0,8 13,8 14,8 4,9 14,9 15,9 13,10
-   23,10 5,11 12,11 13,11 14,11 5,12 12,12 14,12 23,12 22,13 0,14 1,14 13,14
-   22,14 27,14 26,15 0,16 1,17 15,17 27,17 10,18 11,18 15,18 25,18 27,18 0,19
-   1,19 11,19 15,19 20,19 27,19 2,20 5,20 6,20 9,20 13,20 14,20 15,20 25,20
-   0,21 1,21 2,21 9,21 10,21 19,21 21,21 25,21 27,21
+   covered 616 of 616 windows (28 x 22 of 9.807 x 9.646 um)
+    21 1114321241217212127122251162
+    20 2213613393135112112532513144
+    19 11135425+4117121245338964271
+    18 21162352+212+33229325++42472
+    17 32444676+83565913+6592+92632
+    16 229++++++++++++++++++++++971
+    15 31+464++++++++++++++++58+911
+    14 228424++++++9448++++++257731
+    13 ++8833++++++7245++++++32+8+8
+    12 ++2522++++++11235+++++2268++
+    11 +++822++++++52253+++++212+++
+    10 +++412++++63211384+++4217++5
+     9 +++413++++++3113++++++15+8+3
+     8 386412++++++5115++++++35+++2
+     7 111613++++++9412++++++467521
+     6 121133++++++++++++++++53++12
+     5 221+++++++++++++++++++++++31
+     4 112133676343166145+579+21431
+     3 11164542831154212+4185+34261
+     2 1111851361242331183175341151
+     1 2165421152117111134744533461
+     0 2114431283218221133134622131
 
-DRC over the whole die is therefore not shown, and the item stays open.
+Recovered layout
+----------------
+
+The Vt recovery (``10_recovered``, the released layout) swaps cell masters
+within one footprint and moves nothing. ``flow/changed_windows.py 9_eco.def
+10_recovered.def`` passed: the two DEFs are the same text outside the
+masters of their components, and 11,440 instances changed master. Both GDS
+files are streamed from their DEF by the same script, so they differ only
+inside those cells. The windows within 1 um of a swapped cell (each taken
+as 6 um wide from its origin; the widest swapped master is 2.052 um) are
+247 of the 616. The other 369 windows draw the same shapes in both GDS
+files, and the runs above cover them.
+
+The 17 runs below drew all 247. They are the default draw and 16 seeds
+chosen greedily from the closed layout's draws to take in the 247 windows,
+run by ``make drc-cover-recovered`` with its seed list (``signoff run
+signoff/garcinia_ntt_recovered.toml -D layout_dir=build/layout --only drc
+--seed N -j 3 --out build/signoff/drc-recovered/N``). "Required" counts the
+247 windows that the run drew and no run before it.
+
+=======  ========  ========  =======  =======  =============
+Seed     Required  Covered   drc      Markers  Stock markers
+=======  ========  ========  =======  =======  =============
+default  102       102       pass     0        99743
+170      56        158       pass     0        95233
+44       29        187       pass     0        98442
+157      16        203       pass     0        97113
+85       5         208       pass     0        100491
+230      7         215       pass     0        97407
+49       4         219       pass     0        97055
+54       1         220       pass     0        101749
+178      4         224       pass     0        102579
+313      4         228       pass     0        98102
+159      6         234       pass     0        103284
+111      4         238       pass     0        100157
+99       1         239       pass     0        91225
+56                           stopped
+260                          stopped
+60                           stopped
+123                          stopped
+=======  ========  ========  =======  =======  =============
+
+The runs of seeds 56, 260, 60 and 123, which draw the last 8 of the 247
+windows (2,6 3,6 3,8 3,9 3,15 11,10 15,9 27,5) in the closed layout's
+draws, had not ended when this record was written. The 13 runs that ended
+drew the same windows as the closed layout's runs of the same seeds, and
+239 of the 247, with no marker.
+
+Checks seen to fail
+-------------------
+
+Each of the two scripts was run on doctored inputs and on too few runs:
+
+=========================================================  =====================================================  ====
+Input                                                      Message                                                Exit
+=========================================================  =====================================================  ====
+``--require-all``, the 21 runs of the earlier record       112 windows never drawn                                1
+``make drc-cover`` with the default draw alone             492 windows never drawn                                1
+saved list with a window ``0,x12``                         unparsed window '0,x12'                                1
+saved list with a window ``30,12``                         window 30,12 lies outside the die                      1
+saved list with one window taken out                       123 windows listed, 124 stated                         1
+saved list with a line ``Traceback`` added                 unparsed line: Traceback                               1
+empty saved list                                           not a saved window list                                1
+``--require`` met by one run (seed 18)                     150 required windows never drawn: ...                  1
+required list with an unparsed count                       unparsed line: changed: x instances swapped, ...       1
+required list with a window ``0,80``                       unparsed or outside window '0,80'                      1
+required list with one window taken out                    246 windows listed, 247 stated                         1
+required list with a line added                            3 lines, not the two of a window list                  1
+recovered DEF with one cell moved                          the DEFs differ outside the masters: components        1
+recovered DEF with one wire point changed                  the DEFs differ outside the masters: pins, nets ...    1
+recovered DEF with a wrong component count                 the DEFs differ outside the masters: components        1
+=========================================================  =====================================================  ====
+
+Repeating the runs
+------------------
+
+``make drc-cover`` runs every seed of ``DRC_SEEDS`` on ``build/layout`` and
+then ``flow/drc_windows.py --map --require-all`` over the saved lists.
+``make drc-cover-recovered`` runs ``drc-cover`` first, then
+``flow/changed_windows.py``, every seed of ``DRC_SEEDS_RECOVERED`` on the
+recovered layout, and ``flow/drc_windows.py --require`` with the changed
+windows. Each run is keyed on the content of the GDS, the DEF and the
+sign-off configuration. The closed layout's runs above were made before the
+make rules existed, on a copy of the layout in ``build/closed``; only the
+default draw was run by ``make drc-cover`` (which then failed, as it should
+with one draw). ``make drc-cover-recovered`` as a whole was not run, since
+it repeats the 58 runs of the closed layout first; its 17 runs were made by
+the same rules with the variables that it sets, and its last check was run
+by hand with the same command.
