@@ -157,33 +157,45 @@ signoff/garcinia_ntt_recovered.toml -D layout_dir=build/layout --only drc
 --seed N -j 3 --out build/signoff/drc-recovered/N``). "Required" counts the
 247 windows that the run drew and no run before it.
 
-=======  ========  ========  =======  =======  =============
-Seed     Required  Covered   drc      Markers  Stock markers
-=======  ========  ========  =======  =======  =============
-default  102       102       pass     0        99743
-170      56        158       pass     0        95233
-44       29        187       pass     0        98442
-157      16        203       pass     0        97113
-85       5         208       pass     0        100491
-230      7         215       pass     0        97407
-49       4         219       pass     0        97055
-54       1         220       pass     0        101749
-178      4         224       pass     0        102579
-313      4         228       pass     0        98102
-159      6         234       pass     0        103284
-111      4         238       pass     0        100157
-99       1         239       pass     0        91225
-56                           stopped
-260                          stopped
-60                           stopped
-123                          stopped
-=======  ========  ========  =======  =======  =============
+=======  =======  =============  ===================================
+Seed     drc      Stock markers  Saved list
+=======  =======  =============  ===================================
+default  pass     99743          kept
+170      pass     95233          kept
+44       pass     98442          kept
+157      pass     97113          kept
+85       pass     100491         lost (see below)
+230      pass     97407          lost (see below)
+49       pass     97055          lost (see below)
+54       pass     101749         lost (see below)
+178      pass     102579         kept
+313      pass     98102          kept
+159      pass     103284         kept
+111      pass     100157         kept
+99       pass     91225          kept
+56       pass     96200          kept
+260      pass     95708          kept
+60       pass     98320          kept
+123      pass     100587         kept
+=======  =======  =============  ===================================
 
-The runs of seeds 56, 260, 60 and 123, which draw the last 8 of the 247
-windows (2,6 3,6 3,8 3,9 3,15 11,10 15,9 27,5) in the closed layout's
-draws, had not ended when this record was written. The 13 runs that ended
-drew the same windows as the closed layout's runs of the same seeds, and
-239 of the 247, with no marker.
+All 17 runs passed with no marker of a judged rule. The runs of seeds 85,
+230, 49 and 54 were made by a second make on part of the same targets, to
+use idle cores; the first make, which had already judged those targets
+out of date, then ran them again into the same folders, and was stopped.
+Their reports and saved lists are therefore lost; their verdicts and stock
+markers above are from the second make's log. The 13 kept lists drew the
+same windows as the closed layout's draws of the same seeds, and
+``flow/drc_windows.py --require`` over them gives:
+
+.. code-block:: text
+
+   required 247 windows of build/signoff/drc-recovered/changed.txt, 243 covered
+   4 required windows never drawn: 2,5 25,14 26,16 27,16
+
+The closed layout's draws of seeds 85, 230, 49 and 54 hold those four, so
+all 247 were drawn by passing runs, but the coverage check over saved lists
+falls 4 windows short until the four runs are made again.
 
 Checks seen to fail
 -------------------

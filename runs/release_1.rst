@@ -34,9 +34,11 @@ RVT share                  55.8%            66.2%
 TT leakage, std. cells     0.265 mW         0.168 mW
 =========================  ===============  ===============
 
-Not covered by this run: the drc check's draw of 124 windows (see the
-record of the DRC windows), and the SRAMs' timing and power, which rest on
-the typical-only fakeram models and are estimates.
+Not covered by this run: the drc check's draw of 124 windows, and the
+SRAMs' timing and power, which rest on the typical-only fakeram models and
+are estimates. Later runs of the drc check alone took in the rest of the die
+(runs ``drc-cover`` and ``drc-cover-recovered``, in the record of the DRC
+windows).
 
 Hand-off views
 --------------
