@@ -150,7 +150,7 @@ as 6 um wide from its origin; the widest swapped master is 2.052 um) are
 247 of the 616. The other 369 windows draw the same shapes in both GDS
 files, and the runs above cover them.
 
-The 17 runs below drew all 247. They are the default draw and 16 seeds
+The 17 runs below were chosen to draw all 247. They are the default draw and 16 seeds
 chosen greedily from the closed layout's draws to take in the 247 windows,
 run by ``make drc-cover-recovered`` with its seed list (``signoff run
 signoff/garcinia_ntt_recovered.toml -D layout_dir=build/layout --only drc
@@ -236,5 +236,5 @@ make rules existed, on a copy of the layout in ``build/closed``; only the
 default draw was run by ``make drc-cover`` (which then failed, as it should
 with one draw). ``make drc-cover-recovered`` as a whole was not run, since
 it repeats the 58 runs of the closed layout first; its 17 runs were made by
-the same rules with the variables that it sets, and its last check was run
-by hand with the same command.
+the same rules with the variables that it sets (partly by a second make, see
+above), and its last check was run by hand with the same command.
