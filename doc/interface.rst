@@ -25,7 +25,8 @@ in_valid          in     1      ingress beat valid
 in_ready          out    1      ingress beat accepted when both are high
 in_type           in     1      0 data, 1 configuration
 in_data           in     256    beat payload
-in_error          out    1      sticky protocol error, cleared by reset
+in_error          out    1      sticky protocol error, cleared by reset or
+                                 an error clear
 out_valid         out    1      egress beat valid
 out_ready         in     1      egress beat taken when both are high
 out_data          out    256    eight columns of one row
@@ -89,15 +90,57 @@ Bits       Field             Values
 255:128    ``entries``       four elements, entry e in bits 128+32e+31 .. 128+32e
 =========  ================  ==============================================
 
-A table write taken while no buffer is closed or in compute is in force at
-most 8 cycles after the edge that takes it. A reset inside that time may drop
-it.
+A table write taken while no buffer holds groups that have not finished
+compute (none is filling, closed or in compute) is in force at most 8 cycles
+after the edge that takes it. Otherwise it waits, as the table of outcomes
+below says, and it is applied no later than the edge at which ``out_valid``
+rises with the first beat of the last buffer closed before it. A reset inside
+that time may drop it.
 
 Word ``a`` of the low table holds ``w^k`` for ``k = 4a`` to ``4a+3``, and
 word ``a`` of the high table holds ``w^(1024k)`` for the same ``k``, where
 ``w`` is the primitive 2^20-th root of unity that the host has chosen, all in
 Montgomery form. The host loads all 512 words once after power-up and again
 after any scan session. The tables keep their contents through reset.
+
+Error clear (operation 2)
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=========  ================  ==============================================
+Bits       Field             Values
+=========  ================  ==============================================
+3:0        operation         2
+=========  ================  ==============================================
+
+Every other bit is ignored. An error clear lets the host clear ``in_error``
+between groups without a reset, which would drop the groups in flight.
+
+An error clear is taken and queued like any other beat. It takes a transfer
+and a place in the input queue, and it is judged in order with the beats
+around it. Judged between groups, it sets ``in_error`` to 0. It never closes
+a buffer and never changes the setup, the group counter or the tables, so a
+buffer that is being filled goes on filling with the next data beat.
+Inside a group it is a configuration beat inside a group, which is dropped
+with ``in_error`` set.
+
+``in_error`` follows the order in which beats are judged. A faulty beat
+taken before the clear is judged before it, so the clear removes that error,
+and ``in_error`` may be 1 for a few cycles in between. A faulty beat taken
+after the clear sets ``in_error`` again, possibly after only one cycle at 0.
+Reset wins over both, and a faulty beat wins over a clear in the same cycle,
+although the two can't be judged together.
+
+When the clear is taken with nothing waiting ahead of it (the input queue
+and the fill request empty, and no buffer closing), ``in_error`` is 0 no
+later than 4 edges after the edge that takes it, unless a faulty beat taken
+after it has been judged by then. Behind other beats it is judged once they
+have been. Behind a waiting table write it is judged in the cycle in which
+the write is applied, and ``in_error`` keeps its value until then, so it is
+0 no later than 4 edges after the edge at which ``out_valid`` rises with the
+first beat of the last buffer closed before the write.
+
+Operations 3 to 15 are invalid. Release 1.0 of the block lacks the error
+clear and takes operation 2 as an invalid operation.
 
 Data beats
 ----------
@@ -172,11 +215,12 @@ Compute, drain and fill at a bank   compute first, then drain, then fill; a
                                     and only its timing is seen at the ports
 Drain and refill of one buffer      the buffer is refilled only after its
                                     last word has been read for egress
-Table write against twiddle reads   the write waits, with ``in_ready`` low,
-                                    until every buffer closed before it has
-                                    finished compute; groups before the write
-                                    use the old values, groups after it the
-                                    new ones
+Table write against twiddle reads   the write waits until every buffer
+                                    closed before it has finished compute;
+                                    beats behind it wait in the queue, so
+                                    ``in_ready`` falls once the queue is
+                                    full; groups before the write use the
+                                    old values, groups after it the new ones
 Pass setup against buffers          a setup closes the buffer being filled
                                     and is taken at once; every closed buffer
                                     keeps the setup that it was filled under
@@ -185,19 +229,36 @@ Configuration inside a group        dropped, ``in_error`` set; the group goes
 Data beyond the group count         dropped, ``in_error`` set (also data
                                     before the first valid setup)
 Invalid setup or operation          dropped, ``in_error`` set; the earlier
-                                    setup stays in force
+                                    setup stays in force (operations 3 to 15)
+Error clear between groups          ``in_error`` set to 0; no buffer closes
+                                    and the setup, the group count and the
+                                    tables stay as they were
+Error clear inside a group          dropped, ``in_error`` set, as any
+                                    configuration inside a group
+Error clear and faulty beats        judged in the order taken: a faulty beat
+                                    taken before the clear is cleared by it,
+                                    one taken after it sets ``in_error``
+                                    again
+Error clear behind a table write    judged once the write has been applied;
+                                    ``in_error`` keeps its value until then
 Two errors in one beat              one error, ``in_error`` is a flag
 ==================================  =========================================
 
 A dropped beat is still taken (``in_valid`` and ``in_ready`` both high).
-``in_error`` is 0 up to and including the edge that takes the first faulty
-beat, and 1 no later than 4 edges after it. A faulty beat that waits in the
-input queue behind a table write is judged when the write has been applied.
+After reset, and after each error clear has been judged, ``in_error`` is 0
+up to and including the edge that takes the next faulty beat, and 1 no later
+than 4 edges after it when nothing waits ahead of the beat. A faulty beat
+that waits in the input queue behind a table write, data beyond the group
+count included, is judged when the write has been applied. Release 1.0 drops
+such a data beat at once, while the write still waits, so there it sets
+``in_error`` early, and the queue does not fill with such beats.
 ``in_data`` and ``in_type`` are ignored while ``in_valid`` is low.
 
 When nothing is queued and no buffer is closed or in compute, ``in_ready`` is
 1. It falls only while the input queue is full, which happens when both
-buffers are busy or a table write is waiting.
+buffers are busy or a table write is waiting. The queue holds three beats,
+so up to three beats are taken behind a waiting write before ``in_ready``
+falls.
 
 Throughput
 ----------
@@ -236,10 +297,14 @@ after edge H+2                           ``in_ready`` may rise; it is high
                                          after edge H+3 at the latest
 =======================================  ====================================
 
-After reset no setup is in force, both buffers are empty, and a table write
-that was still waiting is dropped. The tables and
+After reset no setup is in force, both buffers are empty, and every beat
+not judged by edge L+1 is dropped. A table write that has not been applied
+by edge L+1 is dropped too. The host can't see from the ports whether a
+waiting write was applied before the reset, so it sends such a write again. The tables and
 the bank contents are kept. Every group in flight is lost. A beat offered in
-the first cycle after reset is taken as soon as ``in_ready`` rises.
+the first cycle after reset is taken as soon as ``in_ready`` rises. An error
+clear taken then changes nothing that is seen, since ``in_error`` is already
+0.
 
 Scan
 ----

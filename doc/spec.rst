@@ -77,6 +77,44 @@ drain has read every word, and drained only after its last write-back. It is
 closed when it is full, when the last group of its setup has arrived, or when
 a pass setup or a table write arrives after some of its groups.
 
+Input queue and error flag
+--------------------------
+
+Every taken beat goes through the pin registers into a queue of three
+entries. A configuration beat is classed on its way in as a valid setup, a
+table write or a bad beat, and an error clear (operation 2, added in release
+1.1) is the one configuration beat with none of the three class bits set.
+The head of the queue is judged one beat a cycle, in order:
+
+===========================  ==============================================
+Head                         Judged when
+===========================  ==============================================
+data, groups left            the request stage is free and the buffer
+                             being filled is open for filling (empty or
+                             filling, not closed, in compute or in
+                             drain); the beat moves to the request stage
+data, no groups left         no table write waits in the request stage;
+                             dropped, ``in_error`` set
+configuration                the request stage is free (a waiting table
+                             write frees it in the cycle that it is
+                             applied) and no buffer close is on its way
+===========================  ==============================================
+
+The request stage holds one data beat on its way to a bank, or one table
+write waiting to be applied. A configuration beat inside a group, or a bad
+one, is dropped and sets ``in_error``. Between groups a setup is taken, a
+table write moves to the request stage (after closing a buffer that holds
+groups), and an error clear resets ``in_error``. Reset wins over both, and
+setting wins over clearing, but those two never meet, because only the head
+beat is judged in a cycle. A clear taken at edge E with the queue and the
+request stage empty and no close on its way is judged in the cycle after
+edge E+1, so ``in_error`` reads 0 after edge E+2. Right behind the last beat
+of a buffer it waits for that beat's bank write and for the close, which
+take 2 more edges when the bank is free. The interface allows 4 edges
+only for a clear with nothing ahead of it.
+Release 1.0 drops a data beat with no groups left even while a table write
+waits, so its ``in_error`` can rise before the write is applied.
+
 Compute schedule
 ----------------
 
