@@ -83,7 +83,7 @@ def read_required(path, columns, rows):
         lines = handle.read().splitlines()
     if len(lines) != 2:
         sys.exit(f"{path}: {len(lines)} lines, not the two of a window list")
-    head = re.fullmatch(r"changed: \d+ instances swapped, (\d+) windows of (\d+)", lines[0])
+    head = re.fullmatch(r"changed: [^:]*, (\d+) windows of (\d+)", lines[0])
     if not head:
         sys.exit(f"{path}: unparsed line: {lines[0]}")
     if int(head.group(2)) != columns * rows:
@@ -109,8 +109,8 @@ def main():
     parser.add_argument("--list", action="store_true",
                         help="print each folder's windows as column,row")
     parser.add_argument("--require", metavar="FILE",
-                        help="fail unless the windows that flow/changed_windows.py "
-                             "wrote to FILE are covered (the others are not required)")
+                        help="fail unless the windows that flow/changed_windows.py or "
+                             "flow/eco_windows.py wrote to FILE are covered (the others are not required)")
     parser.add_argument("--map", action="store_true",
                         help="print the die's windows, north row first, with the "
                              "number of runs that drew each (+ for over 9, . for none)")

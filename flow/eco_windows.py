@@ -93,6 +93,7 @@ def main():
     parser.add_argument("before", help="DEF of the start")
     parser.add_argument("after", help="DEF after the ECO")
     parser.add_argument("--nets", help="file to list the nets whose wiring changed")
+    parser.add_argument("--windows", help="file to write the windows to, as flow/drc_windows.py --require reads them")
     arguments = parser.parse_args()
 
     before = read(arguments.before)
@@ -154,6 +155,11 @@ def main():
     print(f"nets whose wiring changed: {len(rewired)}")
     print(f"windows: {len(windows)} of {columns * rows}")
     print("  " + " ".join(f"{c},{r}" for c, r in sorted(windows)))
+    if arguments.windows:
+        with open(arguments.windows, "w") as handle:
+            handle.write(f"changed: {len(added)} cells and fillers added, {len(removed)} removed, {len(resized)} "
+                         f"resized, {len(rewired)} nets rewired, {len(windows)} windows of {columns * rows}\n")
+            handle.write("  " + " ".join(f"{c},{r}" for c, r in sorted(windows)) + "\n")
     if arguments.nets:
         with open(arguments.nets, "w") as handle:
             for name in rewired:

@@ -164,10 +164,10 @@ default  pass     99743          kept
 170      pass     95233          kept
 44       pass     98442          kept
 157      pass     97113          kept
-85       pass     100491         lost (see below)
-230      pass     97407          lost (see below)
-49       pass     97055          lost (see below)
-54       pass     101749         lost (see below)
+85       pass     100491         made again, kept
+230      pass     97407          made again, kept
+49       pass     97055          made again, kept
+54       pass     101749         made again, kept
 178      pass     102579         kept
 313      pass     98102          kept
 159      pass     103284         kept
@@ -180,22 +180,27 @@ default  pass     99743          kept
 =======  =======  =============  ===================================
 
 All 17 runs passed with no marker of a judged rule. The runs of seeds 85,
-230, 49 and 54 were made by a second make on part of the same targets, to
-use idle cores; the first make, which had already judged those targets
-out of date, then ran them again into the same folders, and was stopped.
-Their reports and saved lists are therefore lost; their verdicts and stock
-markers above are from the second make's log. The 13 kept lists drew the
-same windows as the closed layout's draws of the same seeds, and
-``flow/drc_windows.py --require`` over them gives:
+230, 49 and 54 were first made by a second make on part of the same
+targets, to use idle cores; the first make, which had already judged those
+targets out of date, then ran them again into the same folders, and was
+stopped, so their reports and saved lists were lost. Those four targets were
+then made again, alone, in one make (``make -j 4 ... DRC_NAME=recovered
+build/signoff/drc-recovered/{85,230,49,54}.txt`` with the variables of
+``make drc-cover-recovered`` and two threads a run). Each passed with the
+same stock marker count as before, and each drew the same windows as the
+closed layout's draw of its seed, as the 13 others had. The coverage check
+over all 17 saved lists, run by hand as the last step of ``make
+drc-cover-recovered`` does it, passes:
 
 .. code-block:: text
 
-   required 247 windows of build/signoff/drc-recovered/changed.txt, 243 covered
-   4 required windows never drawn: 2,5 25,14 26,16 27,16
+   $ python3 flow/drc_windows.py --map --require build/signoff/drc-recovered/changed.txt \
+       build/layout/10_recovered.def build/signoff/drc-recovered/{default,170,44,...,178}.txt
+   covered 439 of 616 windows (28 x 22 of 9.807 x 9.646 um)
+   required 247 windows of build/signoff/drc-recovered/changed.txt, 247 covered
 
-The closed layout's draws of seeds 85, 230, 49 and 54 hold those four, so
-all 247 were drawn by passing runs, but the coverage check over saved lists
-falls 4 windows short until the four runs are made again.
+``make drc-cover-recovered`` itself was not run as one target, because it
+repeats the 58 closed runs first.
 
 Checks seen to fail
 -------------------

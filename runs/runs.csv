@@ -32,3 +32,4 @@ release-1,1c7db5c,sign-off,+8.9,0,+6.9,55 tracks,0,9322.7,65475,recovered layout
 drc-seeds,821dde8,sign-off drc,,,,,0,,,21 full drc runs (default and seeds 1 8 21 11 42 20 36 13 35 12 43 40 52 17 4 26 51 31 34 37) on 9_eco: 504 of 616 windows; no marker; draws of 86 seeds reach 590
 drc-cover,25bde1b,sign-off drc,,,,,0,,,"58 --only drc runs on 9_eco (default and 57 seeds, DRC_SEEDS in mk/drc.mk): 616 of 616 windows drawn; no marker; seeds chosen from the draws of 358 seeds"
 drc-cover-recovered,bb08217,sign-off drc,,,,,0,,,"17 --only drc runs on 10_recovered (DRC_SEEDS_RECOVERED in mk/drc.mk), all pass, no marker; the 13 kept window lists cover 243 of the 247 windows within 1 um of a swapped cell (the lists of seeds 85 230 49 54 were lost to a duplicate make); the other 369 windows equal the closed layout's (flow/changed_windows.py)"
+drc-recovered-again,f301309,sign-off drc,,,,,0,,,"the --only drc runs of seeds 85 230 49 54 on 10_recovered made again in one make (their first lists were lost to a duplicate make), all pass with the stock marker counts of their first runs; the coverage check over the 17 saved lists covers all 247 windows within 1 um of a swapped cell"
