@@ -191,13 +191,16 @@ clean:
 # Sign-off of the whole design from this checkout, with the project's own
 # checks beside it: clock insertion and skew, scan shift through every chain,
 # the netlist after reset, and the routed netlist against the RTL. The closed
-# layout is signed off first, then the Vt-recovered one, under the same
-# limits, and the hand-off views are written from the recovered one.
-RECOVERED_CONFIG ?= signoff/garcinia_ntt_recovered.toml
-SIGNOFF_FLAGS    ?=
-RECOVERED_FLAGS  ?= $(SIGNOFF_FLAGS)
+# layout is signed off first, then the Vt-recovered one (release 1.0), then
+# the error clear ECO on it (release 1.1), under the same limits, and the
+# hand-off views are written from the ECO's layout.
+RECOVERED_CONFIG   ?= signoff/garcinia_ntt_recovered.toml
+ERROR_CLEAR_CONFIG ?= signoff/garcinia_ntt_error_clear.toml
+SIGNOFF_FLAGS      ?=
+RECOVERED_FLAGS    ?= $(SIGNOFF_FLAGS)
+ERROR_CLEAR_FLAGS  ?= $(SIGNOFF_FLAGS)
 
-signoff: signoff-closed signoff-recovered handoff
+signoff: signoff-closed signoff-recovered signoff-error-clear handoff
 
 # The netlist checks run in a second make, which finds the layout's newest
 # checkpoint only once the layout exists.
@@ -210,3 +213,11 @@ signoff-recovered: signoff-closed recover recovered-gds equivalence-recovered
 	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/10_recovered.odb
 	signoff run $(RECOVERED_CONFIG) -j $(THREADS) $(RECOVERED_FLAGS)
 	$(MAKE) vt-report
+
+signoff-error-clear: signoff-recovered eco-error-clear error-clear-gds equivalence-error-clear
+	$(MAKE) clock-report CLOCK_DESIGN=11_error_clear
+	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/11_error_clear.odb
+	$(PYTHON) flow/eco_windows.py $(LAYOUT_DIR)/10_recovered.def $(LAYOUT_DIR)/11_error_clear.def \
+	  --nets $(ECO_DIR)/rewired.txt --windows $(ECO_DIR)/changed.txt
+	signoff run $(ERROR_CLEAR_CONFIG) -j $(THREADS) $(ERROR_CLEAR_FLAGS)
+	$(MAKE) vt-report-error-clear

@@ -232,6 +232,9 @@ def main():
     parser.add_argument("--signoff-after", help="sign-off report.json of the recovered database")
     parser.add_argument("--lib-dir", default=LIB_DIR)
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--eco", action="store_true",
+                        help="the second DEF is a functional ECO on the first: the title says so, and "
+                             "leakage is reported but is no target, since the ECO adds cells")
     arguments = parser.parse_args()
 
     try:
@@ -252,9 +255,11 @@ def main():
         sys.exit(f"vt_report: {error}")
 
     names = [os.path.splitext(os.path.basename(p))[0] for p in (arguments.before_def, arguments.after_def)]
+    title = ("Vt mix and TT leakage before and after the error clear ECO" if arguments.eco
+             else "Vt mix and TT leakage before and after the Vt recovery")
     lines = [
-        "Vt mix and TT leakage before and after the Vt recovery",
-        "======================================================",
+        title,
+        "=" * len(title),
         "",
         f"Written by flow/vt_report.py from {arguments.before_def} and {arguments.after_def}.",
         "",
@@ -293,13 +298,15 @@ def main():
     targets = [
         ("SLVT share at most %.0f %%" % SLVT_MOST, "%.1f %%" % share(after_all, "SL"), share(after_all, "SL") <= SLVT_MOST),
         ("RVT share at least %.0f %%" % RVT_LEAST, "%.1f %%" % share(after_all, "R"), share(after_all, "R") >= RVT_LEAST),
-        ("standard-cell TT leakage below before", "%.4f against %.4f mW" % (standard[1], standard[0]),
-         standard[1] < standard[0]),
     ]
+    if not arguments.eco:
+        targets.append(("standard-cell TT leakage below before", "%.4f against %.4f mW" % (standard[1], standard[0]),
+                        standard[1] < standard[0]))
     targets += [(f"{name} slack at least 0", "%+.1f ps" % slack[1][0][name], slack[1][0][name] >= 0)
                 for name, _, _ in CHECKS]
     rows = [[target, value, "met" if met else "MISSED"] for target, value, met in targets]
-    lines += ["Targets after the recovery", "--------------------------", ""] + table(rows, ["Target", "Measured", ""])
+    heading = "Targets after the ECO" if arguments.eco else "Targets after the recovery"
+    lines += [heading, "-" * len(heading), ""] + table(rows, ["Target", "Measured", ""])
 
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")

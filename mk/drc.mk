@@ -17,6 +17,12 @@
 #                             windows within 1 um of a swapped cell, which
 #                             DRC_SEEDS_RECOVERED must draw. The other windows
 #                             are those of drc-cover, which runs first.
+#   make drc-cover-error-clear  the error clear ECO (11_error_clear):
+#                             flow/eco_windows.py lists the windows within 1 um
+#                             of an added, removed or resized cell or filler and
+#                             of a wire of a net whose wiring changed, which
+#                             DRC_SEEDS_ERROR_CLEAR must draw. The other windows
+#                             draw the same shapes as in the recovered layout.
 
 PYTHON     ?= python3
 LAYOUT_DIR ?= build/layout
@@ -25,6 +31,7 @@ DRC_SEEDS ?= default 1 8 21 11 42 20 36 13 35 12 43 40 52 17 4 26 51 31 34 37 \
 	18 2 14 95 10 89 110 28 126 88 144 6 66 102 187 115 149 196 199 233 72 105 107 \
 	170 114 203 246 3 30 67 69 135 151 162 174 270 5003
 DRC_SEEDS_RECOVERED ?= default 170 44 157 313 159 111 99 56 260 60 123 85 230 49 54 178
+DRC_SEEDS_ERROR_CLEAR ?= default 218 172 125 32 228 267 42 83 226 107 11 14 38
 
 DRC_NAME    ?= closed
 DRC_CONFIG  ?= signoff/garcinia_ntt.toml
@@ -35,7 +42,7 @@ DRC_REQUIRE ?= --require-all
 DRC_JOBS    ?= 4
 DRC_OUT      = build/signoff/drc-$(DRC_NAME)
 
-.PHONY: drc-cover drc-cover-recovered
+.PHONY: drc-cover drc-cover-recovered drc-cover-error-clear
 .PRECIOUS: $(DRC_OUT)/%.key
 
 drc-cover: $(foreach seed,$(DRC_SEEDS),$(DRC_OUT)/$(seed).txt)
@@ -62,3 +69,13 @@ drc-cover-recovered: drc-cover $(LAYOUT_DIR)/recovered.gds $(LAYOUT_DIR)/10_reco
 	  DRC_CONFIG=signoff/garcinia_ntt_recovered.toml DRC_DEF=$(LAYOUT_DIR)/10_recovered.def \
 	  DRC_GDS=$(LAYOUT_DIR)/recovered.gds DRC_VARS="-D layout_dir=$(LAYOUT_DIR)" \
 	  DRC_REQUIRE="--require build/signoff/drc-recovered/changed.txt"
+
+# Only the ECO's own windows: the rest of the die is drc-cover-recovered's
+drc-cover-error-clear: $(LAYOUT_DIR)/error_clear.gds $(LAYOUT_DIR)/11_error_clear.def
+	@mkdir -p build/signoff/drc-error_clear
+	$(PYTHON) flow/eco_windows.py $(LAYOUT_DIR)/10_recovered.def $(LAYOUT_DIR)/11_error_clear.def \
+	  --windows build/signoff/drc-error_clear/changed.txt
+	$(MAKE) drc-cover DRC_NAME=error_clear DRC_SEEDS="$(DRC_SEEDS_ERROR_CLEAR)" \
+	  DRC_CONFIG=signoff/garcinia_ntt_error_clear.toml DRC_DEF=$(LAYOUT_DIR)/11_error_clear.def \
+	  DRC_GDS=$(LAYOUT_DIR)/error_clear.gds DRC_VARS="-D layout_dir=$(LAYOUT_DIR)" \
+	  DRC_REQUIRE="--require build/signoff/drc-error_clear/changed.txt"

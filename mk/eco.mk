@@ -97,3 +97,43 @@ equivalence-error-clear: $(LAYOUT_DIR)/11_error_clear.odb $(ECO_SYNTH)/garcinia_
 	cp tools/equivalence.tcl $(ECO_SRC)/tools/
 	cd $(ECO_SRC) && $(EQUIVALENCE) $(CURDIR)/$(LAYOUT_DIR)/11_error_clear.v $(CURDIR)/$(ECO_SYNTH)/hints \
 	  $(CURDIR)/build/equivalence-error-clear
+
+# Vt mix, TT leakage and slack of the ECO against release 1.0, with the Vt
+# targets and closed timing; slack comes from each sign-off report made from
+# the same DEF, and from the stage reports otherwise.
+SIGNOFF_ERROR_CLEAR ?= build/signoff/garcinia_ntt_error_clear/report.json
+
+.PHONY: vt-report-error-clear
+vt-report-error-clear: $(LAYOUT_DIR)/11_error_clear.odb
+	$(PYTHON) -B flow/vt_report.py $(LAYOUT_DIR)/10_recovered.def $(LAYOUT_DIR)/11_error_clear.def --eco \
+	  --flow-before $(LAYOUT_DIR)/reports/10_recovered.rpt --flow-after $(LAYOUT_DIR)/reports/11_error_clear.rpt \
+	  --signoff-before $(SIGNOFF_AFTER) --signoff-after $(SIGNOFF_ERROR_CLEAR) \
+	  -o $(LAYOUT_DIR)/reports/vt_report_error_clear.rst
+
+# Pictures of the ECO's area before and after, marked cells in colour. The
+# area is the box of the new cells with 5 um round it.
+.PHONY: eco-pictures
+eco-pictures: runs/eco_before.png runs/eco_after.png
+
+ECO_AREA_SCRIPT = import re,sys; d=open(sys.argv[1]).read(); \
+	p=[(int(a)/1000,int(b)/1000) for a,b in re.findall(r"- eco_error_clear_cell_\d+ \S+ .*?PLACED \( (\d+) (\d+) \)",d)]; \
+	print(min(x for x,_ in p)-5, min(y for _,y in p)-5, max(x for x,_ in p)+5, max(y for _,y in p)+5)
+
+define eco_picture
+	@mkdir -p build/pictures
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(1)) PICTURE=$(abspath $@) \
+	  PICTURE_AREA="$$($(PYTHON) -c '$(ECO_AREA_SCRIPT)' $(LAYOUT_DIR)/11_error_clear.def)" \
+	  PICTURE_MARK="$(2)" PICTURE_COLOUR=$(3) PICTURE_TITLE="$(4)" \
+	  $(VIEWER) -exit flow/picture_eco.tcl > build/pictures/$(basename $(notdir $@)).log 2>&1 \
+	  && test -s $@ || { tail -n 20 build/pictures/$(basename $(notdir $@)).log; rm -f $@; exit 1; }
+endef
+
+runs/eco_before.png: flow/picture_eco.tcl FORCE
+	$(call eco_picture,$(LAYOUT_DIR)/10_recovered.def,$$(sed -n '/^cells removed/,$$p' $(ECO_DIR)/patch.rpt | awk 'NR>1{print $$1}'),1,10_recovered: cells that the ECO removes)
+
+runs/eco_after.png: flow/picture_eco.tcl FORCE
+	$(call eco_picture,$(LAYOUT_DIR)/11_error_clear.def,$$(grep -o 'eco_error_clear_cell_[0-9]*' $(LAYOUT_DIR)/11_error_clear.def | sort -u),0,11_error_clear: cells that the ECO adds)
+
+eco-gate-error-clear: $(LAYOUT_DIR)/11_error_clear.odb
+	$(PYTHON) flow/slack_gate.py error_clear $(LAYOUT_DIR)/reports/11_error_clear.rpt

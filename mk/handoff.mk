@@ -3,8 +3,9 @@
 PYTHON     ?= python3
 LAYOUT_DIR ?= build/layout
 
-# The source database, the layout after the Vt recovery
-HANDOFF_DESIGN ?= 10_recovered
+# The source database, the layout of the error clear ECO (release 1.1);
+# HANDOFF_DESIGN=10_recovered gives release 1.0's views
+HANDOFF_DESIGN ?= 11_error_clear
 HANDOFF_DIR    ?= build/handoff
 
 HANDOFF_SOURCE = $(LAYOUT_DIR)/$(HANDOFF_DESIGN)

@@ -11,9 +11,30 @@ synth = "build/eco/error_clear/synth/garcinia_ntt.v"
 def = "$layout_dir/11_error_clear.def"
 gds = "$layout_dir/error_clear.gds"
 
+# No cell of release 1.0 moves, and the clock tree stays. The logic changes,
+# so it is not kept, and sign-off's equiv and rtl checks take the patched copy.
 [frozen]
 start = "$layout_dir/10_recovered.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_83794_", "_83793_", "_80610_", "_80609_", "_55539_", "_83806_", "_83805_", "_83804_", "_83791_", "_83790_", "_83789_", "_83788_", "_80586_", "_73311_"]
+reason = "the 14 cells of the old decode at the queue head that lose every load once the register and clock gate pins move to the new logic (flow/eco_patch.py lists them); they are removed, not moved"
+
+# The ECO's own targets
+# No cell of the start moves. The patch needs 34 cells: the cones of the
+# changed registers copied from the resynthesized netlist, less every net
+# that z3 proves the routed netlist already has (flow/eco_patch.py), and the
+# stage adds none beyond them, since sizing only swaps their masters.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 34
+
+[[goal]]
+figure = "cells_removed"
+max = 14
 
 [[mode]]
 name = "func"
@@ -40,3 +61,24 @@ reason = "scan chains are stitched by location after global placement"
 [power]
 sources.VDD = [["M9", 7.860, 4.818], ["M9", 7.860, 10.151], ["M9", 7.860, 15.484], ["M9", 7.860, 54.818], ["M9", 7.860, 60.151], ["M9", 7.860, 65.484], ["M9", 7.860, 104.818], ["M9", 7.860, 110.151], ["M9", 7.860, 115.484], ["M9", 7.860, 154.818], ["M9", 7.860, 160.151], ["M9", 7.860, 165.484], ["M9", 47.860, 4.818], ["M9", 47.860, 10.151], ["M9", 47.860, 15.484], ["M9", 57.860, 4.818], ["M9", 57.860, 10.151], ["M9", 57.860, 15.484], ["M9", 47.860, 54.818], ["M9", 47.860, 60.151], ["M9", 47.860, 65.484], ["M9", 57.860, 54.818], ["M9", 57.860, 60.151], ["M9", 57.860, 65.484], ["M9", 47.860, 104.818], ["M9", 47.860, 110.151], ["M9", 47.860, 115.484], ["M9", 57.860, 104.818], ["M9", 57.860, 110.151], ["M9", 57.860, 115.484], ["M9", 47.860, 154.818], ["M9", 47.860, 160.151], ["M9", 47.860, 165.484], ["M9", 57.860, 154.818], ["M9", 57.860, 160.151], ["M9", 57.860, 165.484], ["M9", 97.860, 4.818], ["M9", 97.860, 10.151], ["M9", 97.860, 15.484], ["M9", 107.860, 4.818], ["M9", 107.860, 10.151], ["M9", 107.860, 15.484], ["M9", 97.860, 54.818], ["M9", 97.860, 60.151], ["M9", 97.860, 65.484], ["M9", 107.860, 54.818], ["M9", 107.860, 60.151], ["M9", 107.860, 65.484], ["M9", 97.860, 104.818], ["M9", 97.860, 110.151], ["M9", 97.860, 115.484], ["M9", 107.860, 104.818], ["M9", 107.860, 110.151], ["M9", 107.860, 115.484], ["M9", 97.860, 154.818], ["M9", 97.860, 160.151], ["M9", 97.860, 165.484], ["M9", 107.860, 154.818], ["M9", 107.860, 160.151], ["M9", 107.860, 165.484], ["M9", 147.860, 4.818], ["M9", 147.860, 10.151], ["M9", 147.860, 15.484], ["M9", 157.860, 4.818], ["M9", 157.860, 10.151], ["M9", 157.860, 15.484], ["M9", 147.860, 54.818], ["M9", 147.860, 60.151], ["M9", 147.860, 65.484], ["M9", 157.860, 54.818], ["M9", 157.860, 60.151], ["M9", 157.860, 65.484], ["M9", 147.860, 104.818], ["M9", 147.860, 110.151], ["M9", 147.860, 115.484], ["M9", 157.860, 104.818], ["M9", 157.860, 110.151], ["M9", 157.860, 115.484], ["M9", 147.860, 154.818], ["M9", 147.860, 160.151], ["M9", 147.860, 165.484], ["M9", 157.860, 154.818], ["M9", 157.860, 160.151], ["M9", 157.860, 165.484], ["M9", 197.860, 4.818], ["M9", 197.860, 10.151], ["M9", 197.860, 15.484], ["M9", 207.860, 4.818], ["M9", 207.860, 10.151], ["M9", 207.860, 15.484], ["M9", 197.860, 54.818], ["M9", 197.860, 60.151], ["M9", 197.860, 65.484], ["M9", 207.860, 54.818], ["M9", 207.860, 60.151], ["M9", 207.860, 65.484], ["M9", 197.860, 104.818], ["M9", 197.860, 110.151], ["M9", 197.860, 115.484], ["M9", 207.860, 104.818], ["M9", 207.860, 110.151], ["M9", 207.860, 115.484], ["M9", 197.860, 154.818], ["M9", 197.860, 160.151], ["M9", 197.860, 165.484], ["M9", 207.860, 154.818], ["M9", 207.860, 160.151], ["M9", 207.860, 165.484], ["M9", 247.860, 4.818], ["M9", 247.860, 10.151], ["M9", 247.860, 15.484], ["M9", 257.860, 4.818], ["M9", 257.860, 10.151], ["M9", 257.860, 15.484], ["M9", 247.860, 54.818], ["M9", 247.860, 60.151], ["M9", 247.860, 65.484], ["M9", 257.860, 54.818], ["M9", 257.860, 60.151], ["M9", 257.860, 65.484], ["M9", 247.860, 104.818], ["M9", 247.860, 110.151], ["M9", 247.860, 115.484], ["M9", 257.860, 104.818], ["M9", 257.860, 110.151], ["M9", 257.860, 115.484], ["M9", 247.860, 154.818], ["M9", 247.860, 160.151], ["M9", 247.860, 165.484], ["M9", 257.860, 154.818], ["M9", 257.860, 160.151], ["M9", 257.860, 165.484]]
 sources.VSS = [["M9", 24.660, 29.818], ["M9", 24.660, 35.151], ["M9", 24.660, 40.484], ["M9", 34.660, 29.818], ["M9", 34.660, 35.151], ["M9", 34.660, 40.484], ["M9", 24.660, 79.818], ["M9", 24.660, 85.151], ["M9", 24.660, 90.484], ["M9", 34.660, 79.818], ["M9", 34.660, 85.151], ["M9", 34.660, 90.484], ["M9", 24.660, 129.818], ["M9", 24.660, 135.151], ["M9", 24.660, 140.484], ["M9", 34.660, 129.818], ["M9", 34.660, 135.151], ["M9", 34.660, 140.484], ["M9", 24.660, 179.818], ["M9", 24.660, 185.151], ["M9", 24.660, 190.484], ["M9", 34.660, 179.818], ["M9", 34.660, 185.151], ["M9", 34.660, 190.484], ["M9", 74.660, 29.818], ["M9", 74.660, 35.151], ["M9", 74.660, 40.484], ["M9", 84.660, 29.818], ["M9", 84.660, 35.151], ["M9", 84.660, 40.484], ["M9", 74.660, 79.818], ["M9", 74.660, 85.151], ["M9", 74.660, 90.484], ["M9", 84.660, 79.818], ["M9", 84.660, 85.151], ["M9", 84.660, 90.484], ["M9", 74.660, 129.818], ["M9", 74.660, 135.151], ["M9", 74.660, 140.484], ["M9", 84.660, 129.818], ["M9", 84.660, 135.151], ["M9", 84.660, 140.484], ["M9", 74.660, 179.818], ["M9", 74.660, 185.151], ["M9", 74.660, 190.484], ["M9", 84.660, 179.818], ["M9", 84.660, 185.151], ["M9", 84.660, 190.484], ["M9", 124.660, 29.818], ["M9", 124.660, 35.151], ["M9", 124.660, 40.484], ["M9", 134.660, 29.818], ["M9", 134.660, 35.151], ["M9", 134.660, 40.484], ["M9", 124.660, 79.818], ["M9", 124.660, 85.151], ["M9", 124.660, 90.484], ["M9", 134.660, 79.818], ["M9", 134.660, 85.151], ["M9", 134.660, 90.484], ["M9", 124.660, 129.818], ["M9", 124.660, 135.151], ["M9", 124.660, 140.484], ["M9", 134.660, 129.818], ["M9", 134.660, 135.151], ["M9", 134.660, 140.484], ["M9", 124.660, 179.818], ["M9", 124.660, 185.151], ["M9", 124.660, 190.484], ["M9", 134.660, 179.818], ["M9", 134.660, 185.151], ["M9", 134.660, 190.484], ["M9", 174.660, 29.818], ["M9", 174.660, 35.151], ["M9", 174.660, 40.484], ["M9", 184.660, 29.818], ["M9", 184.660, 35.151], ["M9", 184.660, 40.484], ["M9", 174.660, 79.818], ["M9", 174.660, 85.151], ["M9", 174.660, 90.484], ["M9", 184.660, 79.818], ["M9", 184.660, 85.151], ["M9", 184.660, 90.484], ["M9", 174.660, 129.818], ["M9", 174.660, 135.151], ["M9", 174.660, 140.484], ["M9", 184.660, 129.818], ["M9", 184.660, 135.151], ["M9", 184.660, 140.484], ["M9", 174.660, 179.818], ["M9", 174.660, 185.151], ["M9", 174.660, 190.484], ["M9", 184.660, 179.818], ["M9", 184.660, 185.151], ["M9", 184.660, 190.484], ["M9", 224.660, 29.818], ["M9", 224.660, 35.151], ["M9", 224.660, 40.484], ["M9", 234.660, 29.818], ["M9", 234.660, 35.151], ["M9", 234.660, 40.484], ["M9", 224.660, 79.818], ["M9", 224.660, 85.151], ["M9", 224.660, 90.484], ["M9", 234.660, 79.818], ["M9", 234.660, 85.151], ["M9", 234.660, 90.484], ["M9", 224.660, 129.818], ["M9", 224.660, 135.151], ["M9", 224.660, 140.484], ["M9", 234.660, 129.818], ["M9", 234.660, 135.151], ["M9", 234.660, 140.484], ["M9", 224.660, 179.818], ["M9", 224.660, 185.151], ["M9", 224.660, 190.484], ["M9", 234.660, 179.818], ["M9", 234.660, 185.151], ["M9", 234.660, 190.484]]
+
+# Faults that the patched testbench must catch, each planted in the patched copy
+[[fault]]
+name = "error_clear_dropped"
+patch = "tests/cases/faults/error_clear_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "error_clear_at_input"
+patch = "tests/cases/faults/error_clear_at_input.patch"
+fails = "bench"
+
+[[fault]]
+name = "error_clear_closes_buffer"
+patch = "tests/cases/faults/error_clear_closes_buffer.patch"
+fails = "bench"
+
+[[fault]]
+name = "error_clear_inside_group"
+patch = "tests/cases/faults/error_clear_inside_group.patch"
+fails = "bench"
