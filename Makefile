@@ -14,8 +14,8 @@ VIEWER     ?= openroad
 export LAYOUT_DIR THREADS NETLIST SDC
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
-	ci function-checks place-gate eco-gate vt-mix cts route finish eco gds clock-report equivalence signoff \
-	signoff-closed signoff-recovered equivalence-recovered recover-gate
+	ci function-checks function-checks-error-clear place-gate eco-gate vt-mix cts route finish eco gds clock-report equivalence signoff \
+	signoff-closed signoff-recovered signoff-error-clear equivalence-recovered recover-gate
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -173,6 +173,11 @@ SIGNOFF_CONFIG ?= signoff/garcinia_ntt.toml
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
+# The same checks of release 1.1's patched copy
+function-checks-error-clear: eco-src
+	signoff run $(ERROR_CLEAR_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff/ci-function-error-clear
+
 equivalence: $(LAYOUT_DIR)/9_eco.odb
 	$(EQUIVALENCE) $(LAYOUT_DIR)/9_eco.v $(SYNTH_DIR)/hints build/equivalence
 
@@ -182,8 +187,8 @@ equivalence-recovered: $(LAYOUT_DIR)/10_recovered.odb
 recover-gate: $(LAYOUT_DIR)/10_recovered.odb
 	$(PYTHON) flow/slack_gate.py recover $(LAYOUT_DIR)/reports/10_recovered.rpt
 
-ci: model schedule unit function-checks place check-floorplan place-gate early route eco eco-gate equivalence \
-	recover recover-gate
+ci: model schedule unit function-checks function-checks-error-clear place check-floorplan place-gate early \
+	route eco eco-gate equivalence recover recover-gate eco-error-clear eco-gate-error-clear equivalence-error-clear
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff

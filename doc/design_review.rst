@@ -185,3 +185,109 @@ reviewed again against the requirements by working cases through it.
      - No change. The clock must enter at the northwest corner, and
        ``rst_n`` and ``scan_en`` keep over 300 ps of slack on that distance.
      - Sign-off timing of both modes
+
+Error clear (release 1.1)
+-------------------------
+
+Release 1.1 adds configuration operation 2, which clears ``in_error``
+between groups. The change was reviewed by working cases through the
+requirements, the interface and the specification with the change alone,
+through the input queue, the group counter, reset and the wait of a table
+write. One more case, the last row, was found while the patch was written.
+Every fix below is in the interface or the specification, except the last,
+which is in the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A setup of two groups of 8 columns, group 0 sent, then a table write.
+       The write is taken while no buffer is closed or in compute, so the
+       interface put it in force within 8 cycles, but it closes the filling
+       buffer and must wait for that buffer's compute.
+     - medium
+     - The 8-cycle rule now holds only when no buffer holds groups that have
+       not finished compute (none filling, closed or in compute). Otherwise
+       the write waits, and it is applied no later than the edge at which
+       ``out_valid`` rises with the first beat of the last buffer closed
+       before it.
+     - Bench run ``tables`` (a write that closes an open buffer), run
+       ``errors`` (``judged_behind_table_write`` with one and two full
+       buffers closed ahead)
+   * - The specification judged a data beat only when "the buffer being
+       filled is empty", which read literally never takes beat 1 of a
+       group, and it named a "fill request stage" beside the request stage
+       where a table write waits.
+     - medium
+     - The specification says that the buffer must be open for filling
+       (empty or filling) and that one request stage holds either a data
+       beat or a waiting table write, so data waits behind a write.
+     - Every bench run with more than one beat a group
+   * - A clear taken right after the last beat of a buffer waits for that
+       beat's bank write and for the close, so "judged in the cycle after
+       edge E+1" does not hold, and the 4-edge bound had no stated
+       condition.
+     - medium
+     - The bound holds when nothing waits ahead of the clear (queue and
+       request stage empty, no close on its way). The specification gives
+       the extra edges behind the last beat of a buffer.
+     - Bench run ``errors`` (``clear_after_error`` for each kind of error,
+       ``clear_back_to_back``)
+   * - Nothing bounded the clear behind a waiting table write or behind
+       other beats, since "applied" is not seen at the ports.
+     - medium
+     - The interface bounds it from a port event: ``in_error`` is 0 no
+       later than 4 edges after ``out_valid`` rises with the first beat of
+       the last buffer closed before the write.
+     - Bench run ``errors`` (``judged_behind_table_write``: the flag still
+       1 a thousand cycles into the wait, 0 within 4 edges of the bound)
+   * - The table of outcomes said that a waiting table write holds
+       ``in_ready`` low, while the text said that ``in_ready`` falls only
+       when the queue is full.
+     - medium
+     - The row now says that beats behind the write fill the queue, and up
+       to three are taken before ``in_ready`` falls.
+     - Bench run ``tables`` (beats queued behind a waiting write)
+   * - A reset while a table write waits or beats are queued: the edge up to
+       which they still take effect was not stated, and the host could not
+       know whether the write was applied.
+     - medium
+     - The interface states that every beat not judged by edge L+1 is
+       dropped, a write not applied by then too, and that the host sends
+       such a write again.
+     - Bench runs ``reset`` (resets of minimum length in mid-traffic)
+   * - Release 1.0 drops data beyond the group count at once behind a
+       waiting write, so its queue does not fill with such beats; only its
+       early ``in_error`` was stated.
+     - low
+     - The interface states both differences.
+     - Bench run ``errors`` (``judged_behind_table_write`` with a data
+       beat beyond the group count)
+   * - A faulty beat and a clear back to back: the row "leaves in_error at
+       0" read as though the flag never rose, and after a clear followed by
+       a faulty beat the flag may be 0 for one cycle only, against "0 no
+       later than 4 edges".
+     - low
+     - The interface says that ``in_error`` follows the order in which
+       beats are judged, allows the pulse in both orders, and restarts the
+       sticky rule at each clear.
+     - Bench run ``errors`` (``clear_back_to_back``, and the sticky-flag
+       monitor of every run)
+   * - "Setting wins over clearing" could be read as a faulty beat winning
+       over reset.
+     - low
+     - Reset wins over both, and a faulty beat over a clear.
+     - Bench runs ``reset``
+   * - A data beat beyond the group count behind a waiting table write is
+       dropped at once and sets ``in_error`` before the write is applied,
+       against the interface's rule that such a beat is judged when the
+       write has been applied.
+     - medium
+     - The patch holds that drop while a table write waits in the request
+       stage.
+     - Bench run ``errors`` (``judged_behind_table_write`` with a data
+       beat beyond the group count)

@@ -13,9 +13,9 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_PATCHES := $(sort $(wildcard eco/error_clear/*.patch))
 ECO_INPUTS  := design.json rtl/files.f $(RTL_FILES) $(wildcard sim/*.sv) tb/files.f $(wildcard tb/*.sv) \
-	$(SDC_FILES) tools/synth.tcl $(ECO_PATCHES)
+	$(SDC_FILES) $(wildcard tools/*) $(ECO_PATCHES)
 
-.PHONY: eco-src eco-synth eco-bench eco-bench-verilator
+.PHONY: eco-src eco-synth eco-bench
 
 eco-src: $(ECO_SRC)/rtl/files.f
 eco-synth: $(ECO_SYNTH)/garcinia_ntt.v
@@ -28,11 +28,14 @@ $(ECO_DIR)/src.key: $(ECO_INPUTS) FORCE
 
 $(ECO_SRC)/rtl/files.f: $(ECO_DIR)/src.key
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tools
-	cp -r rtl tb sim constraints $(ECO_SRC)/
-	cp tools/synth.tcl $(ECO_SRC)/tools/
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb sim constraints tools $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+# The testbench runs in the simulator, in the copy's folder
+eco-bench: $(ECO_SRC)/rtl/files.f
+	cd $(ECO_SRC) && $(MAKE) --no-print-directory -f $(CURDIR)/mk/bench.mk -f tools/tools.mk bench
 
 # Synthesis of the copy, with the same script and constraints as release 1.0
 $(ECO_SYNTH)/synth.key: $(ECO_DIR)/src.key
@@ -94,7 +97,6 @@ error-clear-gds: $(LAYOUT_DIR)/error_clear.gds
 
 # The routed netlist against the patched RTL, from the copy's folder
 equivalence-error-clear: $(LAYOUT_DIR)/11_error_clear.odb $(ECO_SYNTH)/garcinia_ntt.v
-	cp tools/equivalence.tcl $(ECO_SRC)/tools/
 	cd $(ECO_SRC) && $(EQUIVALENCE) $(CURDIR)/$(LAYOUT_DIR)/11_error_clear.v $(CURDIR)/$(ECO_SYNTH)/hints \
 	  $(CURDIR)/build/equivalence-error-clear
 
