@@ -202,6 +202,7 @@ clean:
 RECOVERED_CONFIG   ?= signoff/garcinia_ntt_recovered.toml
 ERROR_CLEAR_CONFIG ?= signoff/garcinia_ntt_error_clear.toml
 SIGNOFF_FLAGS      ?=
+SIGNOFF_JOBS       ?= $(THREADS)
 RECOVERED_FLAGS    ?= $(SIGNOFF_FLAGS)
 ERROR_CLEAR_FLAGS  ?= $(SIGNOFF_FLAGS)
 
@@ -211,12 +212,12 @@ signoff: signoff-closed signoff-recovered signoff-error-clear handoff
 # checkpoint only once the layout exists.
 signoff-closed: eco gds check-floorplan vt-mix clock-report equivalence
 	$(MAKE) scan-check reset-check
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-recovered: signoff-closed recover recovered-gds equivalence-recovered
 	$(MAKE) clock-report CLOCK_DESIGN=10_recovered
 	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/10_recovered.odb
-	signoff run $(RECOVERED_CONFIG) -j $(THREADS) $(RECOVERED_FLAGS)
+	signoff run $(RECOVERED_CONFIG) -j $(SIGNOFF_JOBS) $(RECOVERED_FLAGS)
 	$(MAKE) vt-report
 
 signoff-error-clear: signoff-recovered eco-error-clear error-clear-gds equivalence-error-clear
@@ -224,5 +225,5 @@ signoff-error-clear: signoff-recovered eco-error-clear error-clear-gds equivalen
 	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/11_error_clear.odb
 	$(PYTHON) flow/eco_windows.py $(LAYOUT_DIR)/10_recovered.def $(LAYOUT_DIR)/11_error_clear.def \
 	  --nets $(ECO_DIR)/rewired.txt --windows $(ECO_DIR)/changed.txt
-	signoff run $(ERROR_CLEAR_CONFIG) -j $(THREADS) $(ERROR_CLEAR_FLAGS)
+	signoff run $(ERROR_CLEAR_CONFIG) -j $(SIGNOFF_JOBS) $(ERROR_CLEAR_FLAGS)
 	$(MAKE) vt-report-error-clear
