@@ -56,13 +56,33 @@ cross the block below M9. M9 holds nothing but the block's VDD and VSS
 straps, which are its supply pins. A top-level M9 strap that crosses the
 block must lie exactly on a pin of its own net.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one configuration operation, the error clear (operation 2
+in the Garcinia-NTT interface, section Error clear). It lets the host clear
+``in_error`` between groups without a reset, which would drop the groups in
+flight. A host written for release 1.0 sends no operation 2 and sees no
+change, except that data beyond the group count behind a waiting table write
+now waits for the write as the interface always said, so ``in_error`` rises
+later there and such beats can fill the input queue.
+
+It is an ECO on release 1.0's routed database. No port, pin shape, pin
+order, outline or clock tree cell changed, and no cell moved, so the LEF and
+the floorplan at the top stay as they were. The netlist gains 34 cells and
+loses 14 in the ingress control, and 157 nets were routed again, so the
+GDS, netlist, SPEF, timing models and SDC must all be taken again from the
+1.1 hand-off. The clock insertion and skew and the port budgets are
+unchanged.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the released
-layout, ``10_recovered`` (the layout after the Vt recovery), and then checks
-them against each other. ``HANDOFF_DESIGN`` chooses another database of the
-layout flow and ``HANDOFF_DIR`` moves the output.
+layout, ``11_error_clear`` (release 1.1, the error clear ECO on the
+Vt-recovered layout), and then checks them against each other.
+``HANDOFF_DESIGN=10_recovered`` writes release 1.0's views instead, and
+``HANDOFF_DIR`` moves the output.
 
 ==========================  ===================================================
 File                        Contents and use at the chip top

@@ -33,3 +33,7 @@ drc-seeds,821dde8,sign-off drc,,,,,0,,,21 full drc runs (default and seeds 1 8 2
 drc-cover,25bde1b,sign-off drc,,,,,0,,,"58 --only drc runs on 9_eco (default and 57 seeds, DRC_SEEDS in mk/drc.mk): 616 of 616 windows drawn; no marker; seeds chosen from the draws of 358 seeds"
 drc-cover-recovered,bb08217,sign-off drc,,,,,0,,,"17 --only drc runs on 10_recovered (DRC_SEEDS_RECOVERED in mk/drc.mk), all pass, no marker; the 13 kept window lists cover 243 of the 247 windows within 1 um of a swapped cell (the lists of seeds 85 230 49 54 were lost to a duplicate make); the other 369 windows equal the closed layout's (flow/changed_windows.py)"
 drc-recovered-again,f301309,sign-off drc,,,,,0,,,"the --only drc runs of seeds 85 230 49 54 on 10_recovered made again in one make (their first lists were lost to a duplicate make), all pass with the stock marker counts of their first runs; the coverage check over the 17 saved lists covers all 247 windows within 1 um of a swapped cell"
+probe-equiv,843fae6,sign-off equiv,,,,,,,,"--only equiv of 10_recovered against the resynthesized patched netlist (a scratch configuration, not kept): fails on exactly 10 registers (u_ingress count[1:0] in_error in_ready read_slot[2:0] g_entry[0..2].stored_class[2]), the registers that flow/eco_patch.py is given"
+eco-error-clear,843fae6,functional ECO on 10_recovered,7.4,0.0,7.0,,0,,65495,"flow/eco_error_clear.tcl after three tries (cells 16 um from their place and -80 ps with a 3 um filler window; -23/-13.6 ps with the repair commands, which took back every change; own sizing of the new cells on estimates and on the extraction): 34 cells added, 14 removed, 0 moved, no router violation; routed netlist proved equal to the patched RTL"
+ec-probe1,843fae6,sign-off (whole run),8.9,,6.9,,0,9324.3,65495,"11_error_clear with release 1.0's testbench in the copy: every layout, timing, equiv, rtl, frozen, IR (2.11%) and drc (default draw) check passes; bench, coverage, mutants and gatesim fail on 1.0's case that draws operation 2 as invalid; record has no row yet"
+ec-function,9129f04,sign-off function and faults,,,,,,,,"--only lock,design,bench,coverage,mutants,faults on the patched copy with the patched testbench: all pass; lines 100% branches 100%, mutants 30/30 and 19/20 (survivor groups_left[16] as in release 1.0); faults 4 of 4 caught by run errors"
