@@ -363,6 +363,25 @@ with about 7% more capacitance) and up to 1.5 ps of hold, and each margin is
 that error rounded up plus 2 ps. Sign-off then reads +8.9 ps of setup and
 +6.9 ps of hold.
 
+Error clear ECO
+^^^^^^^^^^^^^^^
+
+Release 1.1 is a functional ECO on the recovered database, so release
+1.0's RTL and scripts stay as they are. The RTL and testbench changes are
+patches in ``eco/error_clear``, applied to a copy that is synthesized with
+release 1.0's script. ``flow/eco_patch.py`` compares the new netlist with
+the routed one at the registers whose next state the patch changes. It
+copies the cone of each changed input and takes every net of it from the
+routed netlist where z3 proves the two equal, so only the logic that is
+really new is added (34 cells), and the old cells that lose every load go
+(14). ``flow/eco_error_clear.tcl`` places the new cells next to their
+connections without moving a cell of the start, takes up and puts back only
+the fill around them, and routes the changed nets. It sizes the new cells
+alone, aiming at 25 ps of setup slack on placement estimates and at 10 ps
+on the extraction while hold keeps 4 ps. The flow then read +7.4 ps of
+setup through the new cells, where no size gained more, and sign-off's
+worst setup path is still the recovered layout's own (+8.9 ps).
+
 GDS
 ^^^
 
