@@ -74,6 +74,8 @@ def wire_boxes(routing, units):
         points = []
         x = y = None
         for match in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path):
+            if not all(re.fullmatch(r"-?\d+|\*", value) for value in match.groups()):
+                sys.exit(f"unparsed wire point: {match.group(0)}")
             x = x if match.group(1) == "*" else int(match.group(1))
             y = y if match.group(2) == "*" else int(match.group(2))
             if x is None or y is None:

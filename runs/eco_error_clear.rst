@@ -136,3 +136,25 @@ What was run and what wasn't
 * The patched bench, its coverage and mutants and the four faults of the
   configuration were run by sign-off; see the release record.
 * DRC of the windows that the ECO changed: see ``runs/drc_windows.rst``.
+
+Checks seen to fail
+-------------------
+
+The two new scripts were run on doctored or wrong inputs:
+
+=====================================================  ==================================================  ====
+Input                                                  Message                                             Exit
+=====================================================  ==================================================  ====
+``eco_windows.py``, a cell of the start moved 54 nm    ``_53591_ moved or turned``                         1
+``eco_windows.py``, one net taken out of the DEF       ``72494 NETS read, 72495 stated``                   1
+``eco_windows.py``, pin ``in_valid`` moved 10 nm       ``the DEFs differ in pins``                         1
+``eco_windows.py``, a wire point written ``x``         ``unparsed wire point: ( x 80505 )``                1
+``drc_windows.py --require``, a window list whose      ``unparsed line: changed: nonsense``                1
+first line is ``changed: nonsense``
+``eco_patch.py``, registers ``u_nothing*``             ``no register matches u_nothing*``                  1
+``eco_patch.py``, release 1.0's synthesized netlist    ``no endpoint differs, nothing to patch``           1
+as the new one (z3 proves ``in_error`` unchanged)
+=====================================================  ==================================================  ====
+
+The wire case first ended in a Python traceback, still with exit 1, and the
+script now names the point.
