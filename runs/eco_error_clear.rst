@@ -149,12 +149,11 @@ Input                                                  Message                  
 ``eco_windows.py``, one net taken out of the DEF       ``72494 NETS read, 72495 stated``                   1
 ``eco_windows.py``, pin ``in_valid`` moved 10 nm       ``the DEFs differ in pins``                         1
 ``eco_windows.py``, a wire point written ``x``         ``unparsed wire point: ( x 80505 )``                1
-``drc_windows.py --require``, a window list whose      ``unparsed line: changed: nonsense``                1
-first line is ``changed: nonsense``
+``drc_windows.py --require``, header garbled           ``unparsed line: changed: nonsense``                1
 ``eco_patch.py``, registers ``u_nothing*``             ``no register matches u_nothing*``                  1
-``eco_patch.py``, release 1.0's synthesized netlist    ``no endpoint differs, nothing to patch``           1
-as the new one (z3 proves ``in_error`` unchanged)
+``eco_patch.py``, release 1.0's netlist as the new     ``no endpoint differs, nothing to patch``           1
 =====================================================  ==================================================  ====
 
-The wire case first ended in a Python traceback, still with exit 1, and the
-script now names the point.
+In the last case z3 proved ``in_error``'s input in release 1.0's
+synthesized netlist equal to the routed one. The wire case first ended in a
+Python traceback, still with exit 1, and the script now names the point.
