@@ -164,6 +164,8 @@ def main():
             handle.write("  " + " ".join(f"{c},{r}" for c, r in sorted(windows)) + "\n")
     if arguments.nets:
         with open(arguments.nets, "w") as handle:
+            handle.write(f"# Nets whose wiring differs between {arguments.before} and {arguments.after},\n"
+                         f"# written by flow/eco_windows.py from a comparison of every net's wiring\n")
             for name in rewired:
                 handle.write(name + "\n")
 

@@ -85,6 +85,17 @@ extracts, and sizes again on the extraction.
    eco: 1 cells sized, setup WNS 7.4 ps, hold WNS 7.0 ps
    eco: 2 nets to route
 
+The new cells stand in two places, as the pictures show (new cells green,
+removed ones yellow, a bank SRAM black between the two): most beside the
+ingress registers around x = 70 um, and a few at x = 13 to 29 um, next to
+the group counter's registers and the read pointer's clock gate.
+
+.. image:: eco_before.png
+   :width: 640
+
+.. image:: eco_after.png
+   :width: 640
+
 Routing
 -------
 
@@ -93,7 +104,7 @@ global routing and detailed routing, with no router violation. The router
 also moved wires that were not part of the patch, so the wiring of every
 net in the two DEFs was compared (``flow/eco_windows.py``): 157 nets
 changed, the 95 nets of the patch and 62 neighbours, none of them a clock
-or scan enable net. Sign-off's ``frozen`` check counts the same 157.
+or scan enable net. ``runs/eco_rewired_nets.txt`` lists them. Sign-off's ``frozen`` check counts the same 157.
 
 Results
 -------
