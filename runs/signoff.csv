@@ -14,6 +14,21 @@ garcinia_ntt,setup_slack_ns,0.019108
 garcinia_ntt,synth_cells,49575
 garcinia_ntt,timed_endpoints,47338
 garcinia_ntt,wire_length_um,1.37997e+06
+garcinia_ntt_error_clear,bench_cycles_per_block,64
+garcinia_ntt_error_clear,bench_lanes,4
+garcinia_ntt_error_clear,cell_area_um2,9324.29
+garcinia_ntt_error_clear,core_area_um2,29772.9
+garcinia_ntt_error_clear,die_area_um2,58273.5
+garcinia_ntt_error_clear,excepted_endpoints,0
+garcinia_ntt_error_clear,exceptions,1
+garcinia_ntt_error_clear,hold_slack_ns,0.006881
+garcinia_ntt_error_clear,lane_cycles_per_block,256
+garcinia_ntt_error_clear,period_ns,0.678
+garcinia_ntt_error_clear,power_mw,187.229
+garcinia_ntt_error_clear,setup_slack_ns,0.008851
+garcinia_ntt_error_clear,synth_cells,48792
+garcinia_ntt_error_clear,timed_endpoints,47338
+garcinia_ntt_error_clear,wire_length_um,1.38023e+06
 garcinia_ntt_recovered,bench_cycles_per_block,64
 garcinia_ntt_recovered,bench_lanes,4
 garcinia_ntt_recovered,cell_area_um2,9322.71
