@@ -68,12 +68,15 @@ now waits for the write as the interface always said, so ``in_error`` rises
 later there and such beats can fill the input queue.
 
 It is an ECO on release 1.0's routed database. No port, pin shape, pin
-order, outline or clock tree cell changed, and no cell moved, so the LEF and
-the floorplan at the top stay as they were. The netlist gains 34 cells and
-loses 14 in the ingress control, and 157 nets were routed again, so the
-GDS, netlist, SPEF, timing models and SDC must all be taken again from the
-1.1 hand-off. The clock insertion and skew and the port budgets are
-unchanged.
+order, outline or clock tree cell changed, and no cell moved. The 1.1 LEF
+equals release 1.0's but for its title line, which names the source
+database (both compared after the clean build of run ``release-2``), so the
+floorplan at the top stays as it was. The netlist gains 34 cells and loses
+14 in the ingress control, and 157 nets were routed again, so the GDS,
+netlist, SPEF and timing models must be taken again from the 1.1 hand-off.
+The SDC files differ from release 1.0's only in the register clock pin
+that stands for the mean clock arrival. The clock insertion and skew and
+the port budgets are unchanged.
 
 Hand-off views
 --------------
@@ -125,7 +128,8 @@ the model as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 setup below zero means that data may arrive after the clock edge at the pin.
 
 These are the main figures of the models written from ``10_recovered``
-(``make handoff`` at commit d32cd54). Each is the first point of its tables,
+(``make handoff`` at commit d32cd54, release 1.0). The 1.1 models were not
+tabulated again. Each is the first point of its tables,
 at zero input transition and the smallest load, and the larger of rise and
 fall.
 

@@ -202,6 +202,69 @@ drc-cover-recovered`` does it, passes:
 ``make drc-cover-recovered`` itself was not run as one target, because it
 repeats the 58 closed runs first.
 
+Error clear ECO
+---------------
+
+The ECO of release 1.1 (``11_error_clear``) adds and removes cells and
+fillers and reroutes nets on the recovered layout. ``flow/eco_windows.py
+10_recovered.def 11_error_clear.def`` compares every component and the
+wiring of every net of the two DEFs, fails if a cell of the start moved or
+the die, rows, pins or supply wiring differ, and lists the windows within
+1 um of an added, removed or resized cell or filler (each taken as 6 um
+wide from its origin) and of every wire of a net whose wiring changed, in
+either DEF:
+
+.. code-block:: text
+
+   cells added: 34, fillers added: 58
+   cells removed: 14, fillers removed: 106
+   cells resized: 0
+   nets whose wiring changed: 157
+   windows: 119 of 616
+
+The 119 windows are more than the cells alone would touch because several
+rewired nets are long (the enable of the read pointer's clock gate runs
+50 um). The seeds were chosen greedily from the closed layout's draws in
+``runs/drc_draws.txt`` to take in the 119, and ``make
+drc-cover-error-clear`` (``DRC_SEEDS_ERROR_CLEAR`` in ``mk/drc.mk``) ran
+them as one target, three at a time with three threads each (``make -j 3
+THREADS=4 DRC_JOBS=3 drc-cover-error-clear``), in about two and a half
+hours.
+"Required" counts the windows of the 119 that the run drew and no run
+before it.
+
+=======  =======  ========  =============  =================
+Seed     drc      Required  Stock markers  Same draw as closed
+=======  =======  ========  =============  =================
+default  pass     35        99773          yes
+218      pass     27        100757         yes
+172      pass     16        98346          yes
+125      pass     10        97047          yes
+32       pass     6         101218         yes
+228      pass     6         93474          yes
+267      pass     5         96434          yes
+42       pass     3         94109          yes
+83       pass     3         99277          yes
+226      pass     3         96975          yes
+107      pass     2         93768          yes
+11       pass     1         94329          yes
+14       pass     1         96533          yes
+38       pass     1         97881          yes
+=======  =======  ========  =============  =================
+
+All 14 runs passed with no marker of a judged rule, each drew the same
+windows as the closed layout's draw of its seed, and the target's last step
+passed:
+
+.. code-block:: text
+
+   covered 425 of 616 windows (28 x 22 of 9.807 x 9.646 um)
+   required 119 windows of build/signoff/drc-error_clear/changed.txt, 119 covered
+
+The other windows draw the same shapes as the recovered layout's, whose
+runs are above, since both GDS files are streamed from their DEF by the
+same script and the DEFs differ only where the list says.
+
 Checks seen to fail
 -------------------
 

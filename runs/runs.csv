@@ -37,3 +37,4 @@ probe-equiv,843fae6,sign-off equiv,,,,,,,,"--only equiv of 10_recovered against 
 eco-error-clear,843fae6,functional ECO on 10_recovered,7.4,0.0,7.0,,0,,65495,"flow/eco_error_clear.tcl after three tries (cells 16 um from their place and -80 ps with a 3 um filler window; -23/-13.6 ps with the repair commands, which took back every change; own sizing of the new cells on estimates and on the extraction): 34 cells added, 14 removed, 0 moved, no router violation; routed netlist proved equal to the patched RTL"
 ec-probe1,843fae6,sign-off (whole run),8.9,,6.9,,0,9324.3,65495,"11_error_clear with release 1.0's testbench in the copy: every layout, timing, equiv, rtl, frozen, IR (2.11%) and drc (default draw) check passes; bench, coverage, mutants and gatesim fail on 1.0's case that draws operation 2 as invalid; record has no row yet"
 ec-function,9129f04,sign-off function and faults,,,,,,,,"--only lock,design,bench,coverage,mutants,faults on the patched copy with the patched testbench: all pass; lines 100% branches 100%, mutants 30/30 and 19/20 (survivor groups_left[16] as in release 1.0); faults 4 of 4 caught by run errors"
+drc-cover-error-clear,04be8fe,sign-off drc,,,,,0,,,"make drc-cover-error-clear: 14 --only drc runs on 11_error_clear (default and 13 seeds, DRC_SEEDS_ERROR_CLEAR in mk/drc.mk), all pass, no marker; they cover the 119 windows within 1 um of the cells, fillers and wires that the ECO changed (flow/eco_windows.py)"
