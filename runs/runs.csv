@@ -38,3 +38,8 @@ eco-error-clear,843fae6,functional ECO on 10_recovered,7.4,0.0,7.0,,0,,65495,"fl
 ec-probe1,843fae6,sign-off (whole run),8.9,,6.9,,0,9324.3,65495,"11_error_clear with release 1.0's testbench in the copy: every layout, timing, equiv, rtl, frozen, IR (2.11%) and drc (default draw) check passes; bench, coverage, mutants and gatesim fail on 1.0's case that draws operation 2 as invalid; record has no row yet"
 ec-function,9129f04,sign-off function and faults,,,,,,,,"--only lock,design,bench,coverage,mutants,faults on the patched copy with the patched testbench: all pass; lines 100% branches 100%, mutants 30/30 and 19/20 (survivor groups_left[16] as in release 1.0); faults 4 of 4 caught by run errors"
 drc-cover-error-clear,04be8fe,sign-off drc,,,,,0,,,"make drc-cover-error-clear: 14 --only drc runs on 11_error_clear (default and 13 seeds, DRC_SEEDS_ERROR_CLEAR in mk/drc.mk), all pass, no marker; they cover the 119 windows within 1 um of the cells, fillers and wires that the ECO changed (flow/eco_windows.py)"
+signoff-10,f96061f,sign-off,+19.1,0,+7.0,55 tracks,0,,65475,"closed layout 9_eco in the clean build of make signoff (THREADS=4, SIGNOFF_JOBS=6); SIGNOFF PASS 29 passed; DEFs of 9_eco and 10_recovered equal the working build's"
+signoff-11,f96061f,sign-off,+8.9,0,+6.9,55 tracks,0,9322.7,65475,"release 1.0 (10_recovered) in the same build; SIGNOFF PASS 30 passed, record compared"
+signoff-12,f96061f,sign-off,+8.9,0,+6.9,,0,9324.3,65495,"release 1.1 (11_error_clear) with --record in the same build; SIGNOFF PASS 30 passed; frozen: 34 added, 14 removed, 0 moved, 157 nets rerouted; own checks pass; handoff VIEWS PASS; its report folder was later emptied by release-2"
+release-2,3cf3a3c,sign-off,+8.9,0,+6.9,,0,9324.3,65495,"release 1.1 with --release on the clean build of f96061f; SIGNOFF PASS 31 passed; record 17 of 17; faults 4 of 4"
+ci-11,3cf3a3c,CI,+7.4,,,,0,,,".ci/run in a fresh clone with empty HOME: exit 0 after 1233 s, with the error clear ECO stage, its gate and equivalence and the function checks of the patched copy"
