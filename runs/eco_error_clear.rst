@@ -144,9 +144,19 @@ What was run and what wasn't
 * Scan shift through all 20 chains and the reset check passed on the ECO
   netlist, and the clock report gave the same insertion and skew as
   release 1.0 at SS, FF and TT.
-* The patched bench, its coverage and mutants and the four faults of the
-  configuration were run by sign-off; see the release record.
-* DRC of the windows that the ECO changed: see ``runs/drc_windows.rst``.
+* Sign-off ran the patched bench (12 runs), its coverage (100% of lines
+  and branches), its mutants (30 of 30 and 19 of 20, the survivor being
+  release 1.0's ``groups_left[16]``), gatesim on the resynthesized and the
+  routed netlist, and the four faults of the configuration, each caught by
+  the run ``errors``, in run ``release-2`` (``runs/release_2.rst``), whose
+  figures equal those of ``ec-probe1`` above.
+* ``make drc-cover-error-clear`` drew all 119 windows that the ECO changed
+  in 14 passing runs with no judged marker (``runs/drc_windows.rst``).
+* Not done: the sizing of the new cells was judged by the flow's timing
+  and by sign-off, not by a second sign-off tool; the new cells' Vt was
+  left as synthesis and the sizing chose it, without a recovery pass of
+  their own. With the removed cells, the mix changes by 12 RVT, 7 LVT
+  and 1 SLVT cells, and the shares do not move.
 
 Checks seen to fail
 -------------------
