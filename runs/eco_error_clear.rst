@@ -5,7 +5,9 @@ Release 1.1 adds configuration operation 2, the error clear, as a functional
 ECO on the released layout ``10_recovered``. Release 1.0's RTL, testbench and
 scripts stay as they were, and ``make`` still rebuilds ``10_recovered`` from
 them. The RTL and testbench changes are the patches in ``eco/error_clear``,
-which make applies to a copy under ``build/eco/error_clear/src``. The copy is
+which make applies to a copy under ``build/eco/error_clear/src``.
+``eco/error_clear/design.json`` is release 1.0's design file with its RTL
+and testbench paths pointed at that copy, for the ECO's sign-off. The copy is
 synthesized with release 1.0's script and constraints (48,792 cells against
 49,575, because synthesis maps the whole netlist afresh).
 
