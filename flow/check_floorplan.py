@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
-"""Holds the floorplan and the placed design to the floorplan and scan targets."""
+"""Holds the floorplan and the placed design to the floorplan and scan targets, and the spares to their plan."""
 
 import argparse
+import collections
+import csv
+import json
 import os
 import re
 import sys
@@ -10,6 +13,7 @@ sys.path.insert(0, os.path.dirname(__file__))
 from defread import Def, ORIENTS, is_physical, lef_sizes  # noqa: E402
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+PLAN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco", "spares", "plan.json")
 BANK, TABLE = "fakeram7_64x256", "fakeram_256x128"
 UTILIZATION = (60.0, 64.0)
 CHANNEL = (8.0, 12.0)
@@ -24,6 +28,30 @@ def expect(condition, message):
     if not condition:
         failures.append(message)
     return condition
+
+
+def read_fault(message):
+    sys.exit("check_floorplan: %s" % message)
+
+
+def lef_pins(paths):
+    """Signal input and output pins of every macro."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {"INPUT": [], "OUTPUT": []}
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] in ("INPUT", "OUTPUT"):
+                pins[macro][words[1]].append(pin)
+            elif len(words) == 2 and words[0] == "END" and words[1] in (pin, macro):
+                pin = None
+                macro = None if words[1] == macro else macro
+    return pins
 
 
 def layer_number(name):
@@ -153,10 +181,12 @@ def check_layers(flow_dir, placed):
         expect(not high, "signal wires on %s" % ", ".join(sorted(high)))
 
 
-REPEATERS = ("BUF", "HB", "INV", "DLL")
+# Timing repair from global routing on puts clock-class inverters (CKINVDC) into scan paths too
+REPEATERS = ("BUF", "HB", "INV", "CKINV", "DLL")
+INVERTERS = ("INV", "CKINV")
 
 
-def check_chains(design):
+def check_chains(design, prefix, pins):
     pin_net, loads = {}, {}
     for net, terms in design.nets.items():
         for inst, pin in terms:
@@ -180,7 +210,7 @@ def check_chains(design):
             for inst, pin, master in loads.get(net, []):
                 if master.startswith(REPEATERS) and pin in ("A", "D"):
                     output = pin_net.get((inst, "Y")) or pin_net.get((inst, "Q"))
-                    frontier.append((output, parity ^ master.startswith("INV")))
+                    frontier.append((output, parity ^ master.startswith(INVERTERS)))
                 else:
                     found.append((inst, pin, parity))
         return found
@@ -204,22 +234,243 @@ def check_chains(design):
             net = pin_net.get((step[0], "QN"))
         expect(reached, "chain %d from scan_in[%d] does not reach scan_out[%d]" % (n, n, n))
         lengths.append(length)
-    flops = [i for i, (m, _) in design.components.items() if m.startswith("SDF")]
+    flops = [i for i, (m, _) in design.components.items() if m.startswith("SDF") and not i.startswith(prefix)]
     expect(len(seen) == len(flops), "%d of %d scan flops are on a chain" % (len(seen), len(flops)))
+    for inst in sorted(seen):
+        expect(not inst.startswith(prefix), "spare %s is on a chain" % inst)
     expect(lengths and max(lengths) - min(lengths) <= 1, "chains are not balanced: %s" % lengths)
     enabled = {(inst, pin) for inst, pin, parity in reach(pin_net.get("scan_en")) if parity == 0}
     for inst, (master, _) in design.components.items():
-        if master.startswith(("SDF", "ICG")):
+        if master.startswith(("SDF", "ICG")) and not inst.startswith(prefix):
             expect((inst, "SE") in enabled, "SE of %s is not driven from scan_en" % inst)
-    return lengths
+
+    # Spares sit off the chains with every input on a tie net
+    ties = tie_nets(design, prefix, pins)
+    spares = [(inst, master) for inst, (master, _) in design.components.items() if inst.startswith(prefix)]
+    for inst, master in spares:
+        if master.startswith("TIE"):
+            continue
+        if not expect(master in pins, "no LEF view of %s (spare %s)" % (master, inst)):
+            continue
+        for pin in pins[master]["INPUT"]:
+            net = pin_net.get((inst, pin))
+            expect(net in ties, "input %s of spare %s is %s" % (pin, inst, "on net %s, not a tie net" % net
+                                                                   if net else "on no net"))
+    return lengths, len(spares)
+
+
+def tie_nets(design, prefix, pins):
+    """Nets driven by a spare tie cell, with their tie cell."""
+    ties = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            master = design.components.get(inst, ("", None))[0]
+            if inst.startswith(prefix) and master.startswith("TIE") and pin in pins.get(master, {}).get("OUTPUT", []):
+                ties[net] = inst
+    return ties
+
+
+MAP_COLUMNS = ["name", "group", "kind", "function", "master", "flavour", "x_um", "y_um", "orient", "tie_net", "why"]
+ROW_HEIGHT = 0.27
+CLOCK_CELLS = {"BUF": ("A", "Y"), "HB": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A", "Y"), "ICG": ("CLK", "GCLK")}
+
+
+def read_plan(path):
+    try:
+        plan = json.load(open(path))
+        prefix = plan["prefix"]
+        for group in plan["groups"].values():
+            float(group["distance_um"])
+            if not isinstance(group["tie"], str) or not all(len(cell) == 2 for cell in group["cells"]):
+                raise ValueError("a group's tie or cells can't be read")
+        for key in ("pattern", "exclude", "master"):
+            re.compile(plan["registers"][key])
+    except (OSError, ValueError, KeyError, TypeError, AttributeError, re.error) as error:
+        read_fault("can't read the spare plan %s: %s" % (path, error))
+    if not isinstance(prefix, str) or not prefix:
+        read_fault("the spare plan %s has no prefix" % path)
+    return plan
+
+
+def read_map(path, plan):
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        read_fault("can't read the spare map: %s" % error)
+    rows = []
+    with handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != MAP_COLUMNS:
+            read_fault("%s: header is %s" % (path, header))
+        for number, fields in enumerate(reader, 2):
+            try:
+                row = dict(zip(MAP_COLUMNS, fields))
+                if len(fields) != len(MAP_COLUMNS) or not row["name"].startswith(plan["prefix"]):
+                    raise ValueError
+                if row["kind"] not in plan["groups"] or row["orient"] not in ORIENTS:
+                    raise ValueError
+                row["group"] = int(row["group"])
+                row["x_um"] = float(row["x_um"])
+                row["y_um"] = float(row["y_um"])
+            except ValueError:
+                read_fault("%s line %d can't be read: %s" % (path, number, ",".join(fields)))
+            rows.append(row)
+    if not rows:
+        read_fault("%s holds no spares" % path)
+    return rows
+
+
+def stated_counts(path):
+    counts = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"(COMPONENTS|NETS) (\d+) ;", line)
+            if match:
+                counts[match.group(1)] = int(match.group(2))
+    return counts
+
+
+def clock_nets(design, pin_net):
+    """Nets reached from the clk port through clock buffers, inverters and gates."""
+    reached = set()
+    frontier = [pin_net.get("clk")]
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in reached:
+            continue
+        reached.add(net)
+        for inst, pin in design.nets.get(net, []):
+            master = design.components.get(inst, ("", None))[0]
+            for head, (input_pin, output_pin) in CLOCK_CELLS.items():
+                if master.startswith(head) and pin == input_pin:
+                    frontier.append(pin_net.get((inst, output_pin)))
+    return reached
+
+
+def check_spares(design, plan, rows, sizes, pins, counts):
+    prefix = plan["prefix"]
+    dbu = design.dbu
+
+    # The DEF as read against its own counts
+    expect(counts.get("COMPONENTS") == len(design.components),
+           "%d components read, %s stated" % (len(design.components), counts.get("COMPONENTS")))
+    expect(counts.get("NETS") == len(design.nets), "%d nets read, %s stated" % (len(design.nets), counts.get("NETS")))
+    pin_net = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            pin_net[pin if inst == "PIN" else (inst, pin)] = net
+
+    # Map against the DEF
+    mapped = {row["name"]: row for row in rows}
+    expect(len(mapped) == len(rows), "the map names a spare twice")
+    for name, row in mapped.items():
+        master, location = design.components.get(name, (None, None))
+        if not expect(master is not None, "%s of the map is not in the DEF" % name):
+            continue
+        expect(master == row["master"], "%s is a %s, the map has %s" % (name, master, row["master"]))
+        expect(location is not None and round(location[0] * dbu) == round(row["x_um"] * dbu)
+               and round(location[1] * dbu) == round(row["y_um"] * dbu) and location[2] == row["orient"],
+               "%s is placed at %s, the map has %.3f %.3f %s" % (name, location, row["x_um"], row["y_um"],
+                                                                row["orient"]))
+    for name in design.components:
+        expect(not name.startswith(prefix) or name in mapped, "%s is not in the spare map" % name)
+
+    # Groups against the plan
+    ties = tie_nets(design, prefix, pins)
+    groups = collections.defaultdict(list)
+    for row in rows:
+        groups[row["group"]].append(row)
+    for number, members in sorted(groups.items()):
+        kinds = {row["kind"] for row in members}
+        if not expect(len(kinds) == 1, "group %d mixes kinds %s" % (number, sorted(kinds))):
+            continue
+        plan_group = plan["groups"][kinds.pop()]
+        wanted = collections.Counter((function, master) for function, master in plan_group["cells"])
+        wanted[("tie", plan_group["tie"])] += 1
+        found = collections.Counter((row["function"], row["master"]) for row in members)
+        expect(found == wanted, "group %d has %s, the plan %s" % (
+            number, sorted((found - wanted).elements()), sorted((wanted - found).elements())))
+        tie_rows = [row for row in members if row["function"] == "tie"]
+        expect(len({row["tie_net"] for row in members}) == 1 and len(tie_rows) == 1
+               and ties.get(tie_rows[0]["tie_net"]) == tie_rows[0]["name"],
+               "group %d is not on one tie net from its own tie cell" % number)
+
+    # Ties, loads and the clock tree
+    clock = clock_nets(design, pin_net)
+    expect(len(clock) > 1, "no clock tree from the clk port")
+    for net in clock:
+        expect(not net.startswith(prefix), "spare net %s is in the clock tree" % net)
+        for inst, pin in design.nets.get(net, []):
+            expect(not inst.startswith(prefix), "spare pin %s/%s is on clock net %s" % (inst, pin, net))
+    for name, row in mapped.items():
+        master = design.components.get(name, (None, None))[0]
+        if master is None or row["function"] == "tie":
+            continue
+        if not expect(master in pins, "no LEF view of %s (spare %s)" % (master, name)):
+            continue
+        for pin in pins[master]["INPUT"]:
+            net = pin_net.get((name, pin))
+            expect(net == row["tie_net"], "input %s of spare %s is on %s, the map has %s" % (
+                pin, name, net or "no net", row["tie_net"]))
+        for pin in pins[master]["OUTPUT"]:
+            net = pin_net.get((name, pin))
+            others = [term for term in design.nets.get(net, []) if term != (name, pin)]
+            expect(not others, "output %s of spare %s drives net %s with %d other pins" % (pin, name, net, len(others)))
+
+    # Distances from the listed registers
+    rules = plan["registers"]
+    pattern, exclude, master_rule = (re.compile(rules[key]) for key in ("pattern", "exclude", "master"))
+    registers = {}
+    for name, (master, location) in design.components.items():
+        if pattern.search(name) and not exclude.search(name) and master_rule.search(master):
+            if not expect(location is not None and master in sizes, "listed register %s is not placed" % name):
+                continue
+            width, height = (round(v * dbu) for v in sizes[master])
+            registers[name] = (round(location[0] * dbu) + width // 2, round(location[1] * dbu) + height // 2)
+    expect(registers, "no listed register in the DEF")
+    places = collections.defaultdict(list)
+    for name, row in mapped.items():
+        master, location = design.components.get(name, (None, None))
+        if row["function"] == "tie" or location is None or master not in sizes:
+            continue
+        places[(row["kind"], row["function"])].append(
+            (round(location[0] * dbu) + round(sizes[master][0] * dbu) // 2,
+             round(location[1] * dbu) + round(ROW_HEIGHT * dbu) // 2))
+    largest = {}
+    for kind, group in plan["groups"].items():
+        bound = round(group["distance_um"] * dbu)
+        for function in sorted({function for function, _ in group["cells"]}):
+            candidates = places.get((kind, function), [])
+            beyond = []
+            worst = 0
+            for name, (x, y) in sorted(registers.items()):
+                distance = min((abs(x - px) + abs(y - py) for px, py in candidates), default=None)
+                if distance is None or distance > bound:
+                    beyond.append((name, distance))
+                if distance is not None:
+                    worst = max(worst, distance)
+            largest[(kind, function)] = worst / dbu
+            for name, distance in beyond:
+                expect(False, "%s has no %s spare %s within %s um (nearest %s)" % (
+                    name, kind, function, group["distance_um"],
+                    "none" if distance is None else "%.3f um" % (distance / dbu)))
+    return len(rows), len(groups), len(registers), len(clock), largest
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("floorplan", help="DEF of the floorplan stage")
     parser.add_argument("placed", nargs="?", help="DEF of the placed design")
+    parser.add_argument("--spares", default=PLAN, help="spare plan, for the prefix of the spare cells")
+    parser.add_argument("--spare-map", help="spare map to hold the placed design's spares to")
     args = parser.parse_args()
+    if args.spare_map and not args.placed:
+        parser.error("--spare-map needs the DEF of the placed design")
+    plan = read_plan(args.spares)
+    spare_map = read_map(args.spare_map, plan) if args.spare_map else None
     sizes = lef_sizes([os.path.join(PLATFORM, f) for f in os.listdir(PLATFORM) if f.endswith(".lef")])
+    pins = lef_pins([os.path.join(PLATFORM, f) for f in os.listdir(PLATFORM) if f.endswith(".lef")])
     floorplan = Def(args.floorplan)
     placed = Def(args.placed) if args.placed else None
     design = placed or floorplan
@@ -230,7 +481,10 @@ def main():
         ("layers", lambda: check_layers(os.path.dirname(os.path.abspath(__file__)), placed)),
     ]
     if placed:
-        groups.append(("chains", lambda: check_chains(placed)))
+        groups.append(("chains", lambda: check_chains(placed, plan["prefix"], pins)))
+    if spare_map:
+        counts = stated_counts(args.placed)
+        groups.append(("spares", lambda: check_spares(placed, plan, spare_map, sizes, pins, counts)))
     failed = 0
     for name, check in groups:
         before = len(failures)
@@ -238,7 +492,15 @@ def main():
         if name == "utilization":
             print("floorplan: core %.1f x %.1f um, utilization %.1f %%" % (result[1], result[2], result[0]))
         if name == "chains":
-            print("chains: %d, lengths %d to %d" % (len(result), min(result), max(result)))
+            lengths, spares = result
+            print("chains: %d, lengths %d to %d" % (len(lengths), min(lengths), max(lengths))
+                  + (", %d spare cells set aside" % spares if spares else ""))
+        if name == "spares":
+            cells, count, registers, clock, largest = result
+            print("spares: %d cells in %d groups, %d listed registers, clock tree of %d nets" % (
+                cells, count, registers, clock))
+            print("  largest distance to a spare, um: "
+                  + ", ".join("%s/%s %.2f" % (kind, function, value) for (kind, function), value in largest.items()))
         for failure in failures[before:]:
             print("FAIL %s: %s" % (name, failure))
         failed += len(failures) > before

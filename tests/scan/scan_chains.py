@@ -2,6 +2,7 @@
 """Traces the scan chains of a netlist and writes the shift bench's chain map."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -9,12 +10,15 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "netlist"))
 from netlist import Netlist  # noqa: E402
 
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 CHAINS = 20
 SCAN_FLOP = re.compile(r"SDF")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7")
 INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7")
 LATCH = re.compile(r"DLL\w*_ASAP7")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7")
+TIE = re.compile(r"TIE\w*_ASAP7")
 
 
 class Chain:
@@ -85,6 +89,39 @@ def on_scan_enable(netlist, net):
     return False
 
 
+def read_prefix(path):
+    try:
+        with open(path) as handle:
+            prefix = json.load(handle)["prefix"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit("FAULT can't read the spare prefix from %s: %s" % (path, error))
+    if not isinstance(prefix, str) or not prefix:
+        sys.exit("FAULT %s gives no spare prefix" % path)
+    return prefix
+
+
+def input_pins(folder, cells):
+    """Input pins of the given cells, from the kit's LEF views."""
+    pins = {}
+    for name in sorted(os.listdir(folder)):
+        if not name.endswith(".lef"):
+            continue
+        macro = pin = None
+        with open(os.path.join(folder, name)) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1] if words[1] in cells else None
+                    pin = None
+                    if macro:
+                        pins[macro] = []
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                    pins[macro].append(pin)
+    return pins
+
+
 def read_report(path):
     lengths = {}
     with open(path) as handle:
@@ -111,10 +148,35 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--map", required=True, help="SystemVerilog chain map to write")
     parser.add_argument("--report", help="chain report of the layout to compare against")
+    parser.add_argument("--plan", default=os.path.join(ROOT, "eco", "spares", "plan.json"),
+                        help="spare plan that gives the prefix of the spare cells")
+    parser.add_argument("--lef", default=KIT_LEF, help="folder of the kit's LEF views")
     arguments = parser.parse_args()
 
+    prefix = read_prefix(arguments.plan)
     netlist = Netlist(arguments.netlist)
     faults = []
+
+    # Spares stay off the chains, with every input on a net from a spare tie cell
+    spares = [instance for instance in netlist.instances.values() if instance.name.startswith(prefix)]
+    pins = input_pins(arguments.lef, {instance.cell for instance in spares}) if spares else {}
+    loose_spares = []
+    for instance in spares:
+        if TIE.match(instance.cell):
+            continue
+        if instance.cell not in pins:
+            faults.append("no LEF view of %s for spare %s" % (instance.cell, instance.name))
+            continue
+        for pin in pins[instance.cell]:
+            net = instance.pins.get(pin)
+            driver = netlist.driver.get(net) if isinstance(net, str) else None
+            if not (driver and TIE.match(driver[0].cell) and driver[0].name.startswith(prefix)):
+                loose_spares.append("%s/%s on %s" % (instance.name, pin, net if isinstance(net, str) else "no net"))
+    if loose_spares:
+        faults.append("%d spare inputs not on a tie net, first %s" % (len(loose_spares), loose_spares[0]))
+    if spares:
+        print("spares %d set aside, %d of them tie cells, %d inputs off a tie net"
+              % (len(spares), sum(1 for instance in spares if TIE.match(instance.cell)), len(loose_spares)))
 
     # Chains
     chains = [trace(netlist, index) for index in range(CHAINS)]
@@ -122,7 +184,11 @@ def main():
         if chain.fault:
             faults.append("chain %d: %s" % (chain.index, chain.fault))
     on_chains = [name for chain in chains for name in chain.flops]
-    scan_flops = [instance for instance in netlist.instances.values() if SCAN_FLOP.match(instance.cell)]
+    scan_flops = [instance for instance in netlist.instances.values()
+                  if SCAN_FLOP.match(instance.cell) and not instance.name.startswith(prefix)]
+    for name in on_chains:
+        if name.startswith(prefix):
+            faults.append("spare %s sits on a chain" % name)
     if len(set(on_chains)) != len(on_chains):
         faults.append("a scan flop sits on two chains")
     if len(on_chains) != len(scan_flops):
@@ -131,6 +197,7 @@ def main():
     # Scan enable
     loose = [instance.name for instance in netlist.instances.values()
              if (SCAN_FLOP.match(instance.cell) or CLOCK_GATE.match(instance.cell))
+             and not instance.name.startswith(prefix)
              and not on_scan_enable(netlist, instance.pins.get("SE"))]
     if loose:
         faults.append("%d SE pins not driven by scan_en, first %s" % (len(loose), loose[0]))
