@@ -39,7 +39,9 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "netlist"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan"))
 from netlist import Netlist  # noqa: E402
+import scan_chains  # noqa: E402
 
 SITE_UM = 0.054
 ROW_DBU = 270
@@ -593,7 +595,78 @@ def run(arguments):
             place_group(index, kind, point, "thin")
             index += 1
 
-    # 6. Report and outputs
+    # 6. What a fix that uses a spare flop has to reach, by metal alone: a
+    # leaf net of the ungated clock tree and a chain of 459 flops
+    clock_root = {}
+
+    def root_of(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net in netlist.inputs:
+                return "port " + net
+            driver = netlist.driver.get(net)
+            if not driver:
+                return None
+            inst = driver[0]
+            if inst.cell.startswith("ICG"):
+                return "gate " + inst.name
+            if not inst.cell.startswith(("BUF", "INV", "CKINV")):
+                return None
+            net = inst.pins["A"]
+        return None
+
+    leaf_sinks = collections.defaultdict(list)
+    leaf_master = {}
+    for inst in netlist.instances.values():
+        if not inst.name.startswith("clkbuf_leaf"):
+            continue
+        net = inst.pins.get("Y")
+        clock_root[net] = root_of(inst.pins["A"])
+        leaf_master[net] = inst.cell
+    for inst in netlist.instances.values():
+        net = inst.pins.get("CLK")
+        if isinstance(net, str) and net in clock_root and inst.name in placed:
+            _, x, y, width, height = placed[inst.name]
+            leaf_sinks[net].append((x + width // 2, y + height // 2))
+    ungated = [net for net, root in clock_root.items() if root == "port clk"]
+    if not ungated:
+        raise PlanError("no leaf net of the ungated clock tree")
+    chain_of = {}
+    lengths = {}
+    for chain_index in range(scan_chains.CHAINS):
+        chain = scan_chains.trace(netlist, chain_index)
+        if chain.fault:
+            raise PlanError(f"scan chain {chain_index}: {chain.fault}")
+        lengths[chain_index] = len(chain.flops)
+        for name in chain.flops:
+            chain_of[name] = chain_index
+    shortest = min(lengths.values())
+    short_flops = [placed[name] for name, chain_index in chain_of.items() if lengths[chain_index] == shortest]
+    clock = plan["clock_wire"]
+    longest_clock = longest_chain = 0
+    for spare in spares:
+        if not spare[3].startswith("SDFH"):
+            continue
+        px = spare[4] + round(sizes[spare[3]][0] * units) // 2
+        py = spare[5] + row_height // 2
+        longest_clock = max(longest_clock, min(abs(px - x) + abs(py - y) for net in ungated
+                                               for x, y in leaf_sinks[net]))
+        longest_chain = max(longest_chain, min(abs(px - x - w // 2) + abs(py - y - h // 2)
+                                               for _, x, y, w, h in short_flops))
+    length = longest_clock / units
+    buffer_slope = max(slope_ps_per_ff(arguments.lib_dir, leaf_master[net]) for net in ungated)
+    added = buffer_slope * (clock["capacitance_ff_per_um"] * length + clock["pin_ff"]) + \
+        0.5 * clock["resistance_kohm_per_um"] * clock["capacitance_ff_per_um"] * length ** 2
+    print(f"scan chains: {len(lengths)}, {sum(1 for v in lengths.values() if v == shortest)} of {shortest} flops "
+          f"and {sum(1 for v in lengths.values() if v > shortest)} of {max(lengths.values())}; the longest wire from "
+          f"a spare flop to a flop of a chain of {shortest}: {longest_chain / units:.1f} um")
+    print(f"clock: {len(ungated)} leaf nets of the ungated tree, {len(clock_root) - len(ungated)} below clock gates; "
+          f"the longest wire from a spare flop to a sink of an ungated leaf net: {length:.1f} um, which adds about "
+          f"{added:.1f} ps to that leaf ({', '.join(sorted(set(leaf_master[n] for n in ungated)))}, "
+          f"{buffer_slope:.2f} ps/fF)")
+
+    # 7. Report and outputs
     by_master = collections.Counter(s[3] for s in spares)
     by_kind = collections.Counter((s[1], s[8].split()[0]) for s in spares if s[2] == "tie")
     logic = sum(1 for name, (cell, _, _, _, _) in placed.items()

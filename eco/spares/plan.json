@@ -9,6 +9,7 @@
   },
   "budget_ps": 30,
   "wire": {"resistance_kohm_per_um": 0.0323151, "capacitance_ff_per_um": 0.173323},
+  "clock_wire": {"resistance_kohm_per_um": 0.0513971, "capacitance_ff_per_um": 0.144549, "pin_ff": 0.448},
   "groups": {
     "gates": {
       "comment": "one of each function that the control logic is made of, and the inverters and buffers of larger drive",
