@@ -15,7 +15,7 @@ export LAYOUT_DIR THREADS NETLIST SDC
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
 	ci function-checks function-checks-error-clear place-gate eco-gate vt-mix cts route finish eco gds clock-report equivalence signoff \
-	signoff-closed signoff-recovered signoff-error-clear equivalence-recovered recover-gate
+	signoff-closed signoff-recovered signoff-error-clear signoff-spares release equivalence-recovered recover-gate
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -201,23 +201,28 @@ clean:
 # hand-off views are written from the ECO's layout.
 RECOVERED_CONFIG   ?= signoff/garcinia_ntt_recovered.toml
 ERROR_CLEAR_CONFIG ?= signoff/garcinia_ntt_error_clear.toml
+SPARES_CONFIG      ?= signoff/garcinia_ntt_spares.toml
 SIGNOFF_FLAGS      ?=
 SIGNOFF_JOBS       ?= $(THREADS)
 RECOVERED_FLAGS    ?= $(SIGNOFF_FLAGS)
 ERROR_CLEAR_FLAGS  ?= $(SIGNOFF_FLAGS)
+SPARES_FLAGS       ?= $(SIGNOFF_FLAGS)
 
-signoff: signoff-closed signoff-recovered signoff-error-clear handoff
+# Every run that a record names keeps its own folder until make clean
+SIGNOFF_RUNS ?= build/signoff
+
+signoff: signoff-closed signoff-recovered signoff-error-clear signoff-spares handoff
 
 # The netlist checks run in a second make, which finds the layout's newest
 # checkpoint only once the layout exists.
 signoff-closed: eco gds check-floorplan vt-mix clock-report equivalence
 	$(MAKE) scan-check reset-check
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt
 
 signoff-recovered: signoff-closed recover recovered-gds equivalence-recovered
 	$(MAKE) clock-report CLOCK_DESIGN=10_recovered
 	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/10_recovered.odb
-	signoff run $(RECOVERED_CONFIG) -j $(SIGNOFF_JOBS) $(RECOVERED_FLAGS)
+	signoff run $(RECOVERED_CONFIG) -j $(SIGNOFF_JOBS) $(RECOVERED_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_recovered
 	$(MAKE) vt-report
 
 signoff-error-clear: signoff-recovered eco-error-clear error-clear-gds equivalence-error-clear
@@ -225,5 +230,17 @@ signoff-error-clear: signoff-recovered eco-error-clear error-clear-gds equivalen
 	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/11_error_clear.odb
 	$(PYTHON) flow/eco_windows.py $(LAYOUT_DIR)/10_recovered.def $(LAYOUT_DIR)/11_error_clear.def \
 	  --nets $(ECO_DIR)/rewired.txt --windows $(ECO_DIR)/changed.txt
-	signoff run $(ERROR_CLEAR_CONFIG) -j $(SIGNOFF_JOBS) $(ERROR_CLEAR_FLAGS)
+	signoff run $(ERROR_CLEAR_CONFIG) -j $(SIGNOFF_JOBS) $(ERROR_CLEAR_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_error_clear
 	$(MAKE) vt-report-error-clear
+
+# Release 1.2 needs release 1.1's layout, not its sign-off, so it can be
+# signed off again on its own
+signoff-spares: eco-error-clear spares spares-gds equivalence-spares check-spares check-spares-faults
+	$(MAKE) clock-report CLOCK_DESIGN=12_spares
+	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/12_spares.odb
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_spares
+	$(MAKE) vt-report-spares
+
+# The release bars on the spares configuration, in a folder of their own
+release: signoff-spares
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RUNS)/garcinia_ntt_spares_release

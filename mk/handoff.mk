@@ -3,9 +3,10 @@
 PYTHON     ?= python3
 LAYOUT_DIR ?= build/layout
 
-# The source database, the layout of the error clear ECO (release 1.1);
-# HANDOFF_DESIGN=10_recovered gives release 1.0's views
-HANDOFF_DESIGN ?= 11_error_clear
+# The source database, the layout with spare cells (release 1.2);
+# HANDOFF_DESIGN=11_error_clear and HANDOFF_DESIGN=10_recovered give the
+# views of releases 1.1 and 1.0
+HANDOFF_DESIGN ?= 12_spares
 HANDOFF_DIR    ?= build/handoff
 
 HANDOFF_SOURCE = $(LAYOUT_DIR)/$(HANDOFF_DESIGN)
