@@ -23,6 +23,10 @@
 #                             of a wire of a net whose wiring changed, which
 #                             DRC_SEEDS_ERROR_CLEAR must draw. The other windows
 #                             draw the same shapes as in the recovered layout.
+#   make drc-cover-spares     the spare cells (12_spares): the same for the
+#                             windows within 1 um of a spare, a tie cell,
+#                             changed fill or a tie net's wiring, which
+#                             DRC_SEEDS_SPARES must draw.
 
 PYTHON     ?= python3
 LAYOUT_DIR ?= build/layout
@@ -32,6 +36,7 @@ DRC_SEEDS ?= default 1 8 21 11 42 20 36 13 35 12 43 40 52 17 4 26 51 31 34 37 \
 	170 114 203 246 3 30 67 69 135 151 162 174 270 5003
 DRC_SEEDS_RECOVERED ?= default 170 44 157 313 159 111 99 56 260 60 123 85 230 49 54 178
 DRC_SEEDS_ERROR_CLEAR ?= default 218 172 125 32 228 267 42 83 226 107 11 14 38
+DRC_SEEDS_SPARES ?= 16 142 178 41 22 299 69 203 36 87
 
 DRC_NAME    ?= closed
 DRC_CONFIG  ?= signoff/garcinia_ntt.toml
@@ -42,7 +47,7 @@ DRC_REQUIRE ?= --require-all
 DRC_JOBS    ?= 4
 DRC_OUT      = build/signoff/drc-$(DRC_NAME)
 
-.PHONY: drc-cover drc-cover-recovered drc-cover-error-clear
+.PHONY: drc-cover drc-cover-recovered drc-cover-error-clear drc-cover-spares
 .PRECIOUS: $(DRC_OUT)/%.key
 
 drc-cover: $(foreach seed,$(DRC_SEEDS),$(DRC_OUT)/$(seed).txt)
@@ -79,3 +84,13 @@ drc-cover-error-clear: $(LAYOUT_DIR)/error_clear.gds $(LAYOUT_DIR)/11_error_clea
 	  DRC_CONFIG=signoff/garcinia_ntt_error_clear.toml DRC_DEF=$(LAYOUT_DIR)/11_error_clear.def \
 	  DRC_GDS=$(LAYOUT_DIR)/error_clear.gds DRC_VARS="-D layout_dir=$(LAYOUT_DIR)" \
 	  DRC_REQUIRE="--require build/signoff/drc-error_clear/changed.txt"
+
+# Only the spares' own windows: the rest of the die is drc-cover-error-clear's
+drc-cover-spares: $(LAYOUT_DIR)/spares.gds $(LAYOUT_DIR)/12_spares.def
+	@mkdir -p build/signoff/drc-spares
+	$(PYTHON) flow/eco_windows.py $(LAYOUT_DIR)/11_error_clear.def $(LAYOUT_DIR)/12_spares.def \
+	  --windows build/signoff/drc-spares/changed.txt
+	$(MAKE) drc-cover DRC_NAME=spares DRC_SEEDS="$(DRC_SEEDS_SPARES)" \
+	  DRC_CONFIG=signoff/garcinia_ntt_spares.toml DRC_DEF=$(LAYOUT_DIR)/12_spares.def \
+	  DRC_GDS=$(LAYOUT_DIR)/spares.gds DRC_VARS="-D layout_dir=$(LAYOUT_DIR)" \
+	  DRC_REQUIRE="--require build/signoff/drc-spares/changed.txt"
