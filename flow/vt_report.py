@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Vt mix, TT leakage and slack before and after the Vt recovery, with the Vt and leakage targets."""
+"""Vt mix, TT leakage and slack of a layout against the one before it, with the Vt and leakage targets."""
 
 import argparse
 import collections
@@ -22,6 +22,9 @@ UNITS = {"pW": 1e-6, "nW": 1e-3, "uW": 1.0, "mW": 1e3}
 
 SLVT_MOST = 25.0
 RVT_LEAST = 35.0
+
+SPARE_PREFIX = "spare_"
+SIGNOFF_1_0 = "build/signoff/garcinia_ntt_recovered/report.json"
 
 # Slack checks: sign-off figure, flow report line
 CHECKS = [
@@ -143,34 +146,52 @@ def clock_tree(design):
     return cells
 
 
-def flow_slack(path):
+def flow_report(path):
+    """Every line of a stage report, as name and figure. A line that is not
+    a name with a figure, and an optional figure before the stage, fails."""
     if not os.path.exists(path):
         raise ReportError(f"no flow report {path}")
-    text = open(path).read()
+    figures = {}
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            if not line.strip():
+                continue
+            match = re.fullmatch(r"([a-z][a-z0-9_ ]*?) (-?[0-9.]+)(?: before (-?[0-9.]+))?\s*", line)
+            if not match:
+                raise ReportError(f"{path}:{number}: unparsed line '{line.rstrip()}'")
+            figures[match.group(1)] = float(match.group(2))
+    return figures
+
+
+def flow_slack(path):
+    figures = flow_report(path)
     slack = {}
     for name, _, line in CHECKS:
-        match = re.search(r"^%s wns_ps\s+(-?[0-9.]+)" % line, text, re.M)
-        if not match:
+        if f"{line} wns_ps" not in figures:
             raise ReportError(f"{path} has no line '{line} wns_ps'")
-        slack[name] = float(match.group(1))
+        slack[name] = figures[f"{line} wns_ps"]
     return slack
 
 
 def signoff_slack(path, def_path):
-    """Sign-off's figures in ps, if its report.json was made from this DEF."""
+    """Sign-off's figures in ps, if its report.json was made from this DEF,
+    else None and the reason. The DEF must match the input of its own file
+    name, because a later report also lists the frozen DEF before it."""
     if not path or not os.path.exists(path):
-        return None
+        return None, f"no sign-off report {path}" if path else "no sign-off report given"
     report = json.load(open(path))
     digest = hashlib.sha256()
     with open(def_path, "rb") as design:
         for block in iter(lambda: design.read(1 << 20), b""):
             digest.update(block)
-    if digest.hexdigest() not in report.get("inputs", {}).values():
-        return None
+    inputs = report.get("inputs", {})
+    if not any(os.path.basename(name) == os.path.basename(def_path) and value == digest.hexdigest()
+               for name, value in inputs.items()):
+        return None, f"{path} was made from another {os.path.basename(def_path)}"
     figures = report.get("figures", {})
     if not all(figure in figures for _, figure, _ in CHECKS):
-        return None
-    return {name: 1000.0 * figures[figure] for name, figure, _ in CHECKS}
+        return None, f"{path} has no slack figures"
+    return {name: 1000.0 * figures[figure] for name, figure, _ in CHECKS}, None
 
 
 def summary(def_path, leakage, srams):
@@ -179,6 +200,8 @@ def summary(def_path, leakage, srams):
     counts = {"all": collections.Counter(), "logic": collections.Counter()}
     power = collections.Counter()
     macros = collections.Counter()
+    spares = collections.Counter()
+    spare_power = collections.Counter()
     for inst, (master, _) in design.components.items():
         if master in SRAMS:
             macros[master] += 1
@@ -196,6 +219,9 @@ def summary(def_path, leakage, srams):
         power[kind] += leakage[master]
         if inst in tree:
             power["tree"] += leakage[master]
+        if inst.startswith(SPARE_PREFIX):
+            spares[kind] += 1
+            spare_power[kind] += leakage[master]
     if not macros:
         raise ReportError(f"{def_path}: no SRAM instance")
     return {
@@ -204,6 +230,8 @@ def summary(def_path, leakage, srams):
         "power": power,
         "sram_power": sum(srams[m] * n for m, n in macros.items()),
         "macros": macros,
+        "spares": spares,
+        "spare_power": spare_power,
     }
 
 
@@ -232,55 +260,102 @@ def main():
     parser.add_argument("--signoff-after", help="sign-off report.json of the recovered database")
     parser.add_argument("--lib-dir", default=LIB_DIR)
     parser.add_argument("-o", "--output", required=True)
-    parser.add_argument("--eco", action="store_true",
-                        help="the second DEF is a functional ECO on the first: the title says so, and "
-                             "leakage is reported but is no target, since the ECO adds cells")
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--eco", action="store_true",
+                      help="the second DEF is a functional ECO on the first: the title says so, and "
+                           "leakage is reported but is no target, since the ECO adds cells")
+    mode.add_argument("--spares", action="store_true",
+                      help="the DEFs are releases 1.1 and 1.2, which adds spare cells: release 1.0 "
+                           "is reported beside them, with the spares alone by flavour, and leakage is no target")
+    parser.add_argument("--release-1-0", help="DEF of release 1.0, for --spares")
+    parser.add_argument("--flow-1-0", help="stage report of release 1.0 (default: reports/ beside its DEF)")
+    parser.add_argument("--signoff-1-0", default=SIGNOFF_1_0, help="sign-off report.json of release 1.0")
     arguments = parser.parse_args()
 
+    layouts = [
+        (arguments.before_def, arguments.flow_before, arguments.signoff_before),
+        (arguments.after_def, arguments.flow_after, arguments.signoff_after),
+    ]
+    if arguments.spares:
+        if not arguments.release_1_0:
+            parser.error("--spares needs --release-1-0")
+        flow = arguments.flow_1_0 or os.path.join(
+            os.path.dirname(arguments.release_1_0), "reports",
+            os.path.splitext(os.path.basename(arguments.release_1_0))[0] + ".rpt")
+        layouts.insert(0, (arguments.release_1_0, flow, arguments.signoff_1_0))
+    elif arguments.release_1_0 or arguments.flow_1_0:
+        parser.error("--release-1-0 and --flow-1-0 go with --spares only")
+
     try:
-        leakage, srams = typical_leakage(arguments.lib_dir)
-        before = summary(arguments.before_def, leakage, srams)
-        after = summary(arguments.after_def, leakage, srams)
         slack = []
-        for def_path, flow, signoff in (
-            (arguments.before_def, arguments.flow_before, arguments.signoff_before),
-            (arguments.after_def, arguments.flow_after, arguments.signoff_after),
-        ):
-            figures = signoff_slack(signoff, def_path)
+        for def_path, flow, signoff in layouts:
+            figures, reason = signoff_slack(signoff, def_path)
             if figures is not None:
                 slack.append((figures, f"sign-off, {signoff}"))
+            elif arguments.spares:
+                slack.append((flow_slack(flow), f"flow, {flow} ({reason})"))
             else:
                 slack.append((flow_slack(flow), f"flow, {flow}"))
+        if arguments.spares:
+            placed = flow_report(arguments.flow_after).get("spares")
+            if placed is None:
+                raise ReportError(f"{arguments.flow_after} has no line 'spares'")
+        leakage, srams = typical_leakage(arguments.lib_dir)
+        summaries = [summary(def_path, leakage, srams) for def_path, _, _ in layouts]
+
+        # Spares only in the last layout, and as many as its stage placed
+        if arguments.spares:
+            for (def_path, _, _), layout in zip(layouts[:-1], summaries[:-1]):
+                if layout["spares"]:
+                    raise ReportError(f"{def_path} already holds {sum(layout['spares'].values())} spare cells")
+            counted = sum(summaries[-1]["spares"].values())
+            if counted == 0 or counted != placed:
+                raise ReportError(f"{arguments.after_def} holds {counted} spare cells, "
+                                  f"{arguments.flow_after} reports {placed:.0f}")
     except (OSError, ValueError, KeyError, ReportError) as error:
         sys.exit(f"vt_report: {error}")
 
-    names = [os.path.splitext(os.path.basename(p))[0] for p in (arguments.before_def, arguments.after_def)]
-    title = ("Vt mix and TT leakage before and after the error clear ECO" if arguments.eco
-             else "Vt mix and TT leakage before and after the Vt recovery")
-    lines = [
-        title,
-        "=" * len(title),
-        "",
-        f"Written by flow/vt_report.py from {arguments.before_def} and {arguments.after_def}.",
-        "",
-        "Standard cells by threshold flavour. Taps and fill are left out, and the",
-        f"clock tree ({before['tree']} cells before, {after['tree']} after) is counted in the first table.",
-        "",
-    ]
-    for key, title in (("all", "All standard cells"), ("logic", "Without the clock tree")):
+    names = [os.path.splitext(os.path.basename(def_path))[0] for def_path, _, _ in layouts]
+    before, after = summaries[-2], summaries[-1]
+    if arguments.spares:
+        title = "Vt mix and TT leakage with the spare cells of release 1.2"
+    elif arguments.eco:
+        title = "Vt mix and TT leakage before and after the error clear ECO"
+    else:
+        title = "Vt mix and TT leakage before and after the Vt recovery"
+    lines = [title, "=" * len(title), ""]
+    if arguments.spares:
+        trees = ", ".join(str(s["tree"]) for s in summaries[:-1]) + f" and {after['tree']}"
+        lines += [
+            f"Written by flow/vt_report.py from {layouts[0][0]}, {layouts[1][0]} and {layouts[2][0]}.",
+            "",
+            "Standard cells by threshold flavour. Taps and fill are left out, and the",
+            f"clock tree ({trees} cells) is counted in the first table. The",
+            f"{sum(after['spares'].values())} spare cells of {names[-1]} are counted with the others.",
+            "",
+        ]
+    else:
+        lines += [
+            f"Written by flow/vt_report.py from {arguments.before_def} and {arguments.after_def}.",
+            "",
+            "Standard cells by threshold flavour. Taps and fill are left out, and the",
+            f"clock tree ({before['tree']} cells before, {after['tree']} after) is counted in the first table.",
+            "",
+        ]
+    for key, heading in (("all", "All standard cells"), ("logic", "Without the clock tree")):
         rows = []
         for kind in ("R", "L", "SL"):
             rows.append([VT_NAMES[kind]] + [
-                "%d (%.1f %%)" % (s["counts"][key][kind], share(s["counts"][key], kind)) for s in (before, after)])
-        rows.append(["total"] + ["%d" % sum(s["counts"][key].values()) for s in (before, after)])
-        lines += [title, "-" * len(title), ""] + table(rows, ["Vt"] + names) + [""]
+                "%d (%.1f %%)" % (s["counts"][key][kind], share(s["counts"][key], kind)) for s in summaries])
+        rows.append(["total"] + ["%d" % sum(s["counts"][key].values()) for s in summaries])
+        lines += [heading, "-" * len(heading), ""] + table(rows, ["Vt"] + names) + [""]
 
-    standard = [sum(s["power"][k] for k in VT_NAMES) / 1000.0 for s in (before, after)]
-    rows = [[VT_NAMES[k]] + ["%.4f" % (s["power"][k] / 1000.0) for s in (before, after)] for k in ("R", "L", "SL")]
+    standard = [sum(s["power"][k] for k in VT_NAMES) / 1000.0 for s in summaries]
+    rows = [[VT_NAMES[k]] + ["%.4f" % (s["power"][k] / 1000.0) for s in summaries] for k in ("R", "L", "SL")]
     rows.append(["standard cells"] + ["%.4f" % v for v in standard])
-    rows.append(["of which clock tree"] + ["%.4f" % (s["power"]["tree"] / 1000.0) for s in (before, after)])
-    rows.append(["SRAMs (estimate)"] + ["%.4f" % (s["sram_power"] / 1000.0) for s in (before, after)])
-    rows.append(["total"] + ["%.4f" % (v + s["sram_power"] / 1000.0) for v, s in zip(standard, (before, after))])
+    rows.append(["of which clock tree"] + ["%.4f" % (s["power"]["tree"] / 1000.0) for s in summaries])
+    rows.append(["SRAMs (estimate)"] + ["%.4f" % (s["sram_power"] / 1000.0) for s in summaries])
+    rows.append(["total"] + ["%.4f" % (v + s["sram_power"] / 1000.0) for v, s in zip(standard, summaries)])
     sram_counts = ", ".join(f"{n} {m}" for m, n in sorted(after["macros"].items()))
     lines += ["Leakage at TT, mW", "-----------------", ""] + table(rows, ["Cells"] + names) + [
         "",
@@ -289,6 +364,38 @@ def main():
         "fakeram model, which has a typical view only.",
         "",
     ]
+
+    if arguments.spares:
+        spares, spare_power = after["spares"], after["spare_power"]
+        spare_total = sum(spare_power.values())
+        rows = [[VT_NAMES[k], "%d" % spares[k], "%.3f" % spare_power[k],
+                 "%.1f %%" % (100.0 * spare_power[k] / (1000.0 * standard[-1]))] for k in ("R", "L", "SL")]
+        rows.append(["total", "%d" % sum(spares.values()), "%.3f" % spare_total,
+                     "%.1f %%" % (100.0 * spare_total / (1000.0 * standard[-1]))])
+        heading = f"Spare cells of {names[-1]}"
+        lines += [heading, "-" * len(heading), ""] + table(
+            rows, ["Vt", "Cells", "TT leakage, uW", "Share of standard-cell leakage"]) + [
+            "",
+            f"The share is of the standard-cell leakage of {names[-1]} ({standard[-1]:.4f} mW).",
+            "The tie cells of the spare groups are counted as spares.",
+            "",
+        ]
+
+        total = [v + s["sram_power"] / 1000.0 for v, s in zip(standard, summaries)]
+        rows = [
+            ["standard cells", "%.4f" % standard[-2], "%.4f" % standard[-1],
+             "%+.4f" % (standard[-1] - standard[-2]), "%+.1f %%" % (100.0 * (standard[-1] / standard[-2] - 1.0))],
+            ["total with SRAMs", "%.4f" % total[-2], "%.4f" % total[-1],
+             "%+.4f" % (total[-1] - total[-2]), "%+.1f %%" % (100.0 * (total[-1] / total[-2] - 1.0))],
+        ]
+        other = standard[-1] - standard[-2] - spare_total / 1000.0
+        lines += ["Leakage added by the spares, mW", "-------------------------------", ""] + table(
+            rows, ["Cells", names[-2], names[-1], "Added", "Change"]) + [
+            "",
+            f"The spares' own leakage is {spare_total / 1000.0:.4f} mW, and the other cells account for",
+            f"{other:+.4f} mW of the change.",
+            "",
+        ]
 
     rows = [[name] + ["%+.1f" % s[0][name] for s in slack] for name, _, _ in CHECKS]
     lines += ["Worst slack, ps", "---------------", ""] + table(rows, ["Check"] + names) + [""]
@@ -299,14 +406,21 @@ def main():
         ("SLVT share at most %.0f %%" % SLVT_MOST, "%.1f %%" % share(after_all, "SL"), share(after_all, "SL") <= SLVT_MOST),
         ("RVT share at least %.0f %%" % RVT_LEAST, "%.1f %%" % share(after_all, "R"), share(after_all, "R") >= RVT_LEAST),
     ]
-    if not arguments.eco:
+    if not arguments.eco and not arguments.spares:
         targets.append(("standard-cell TT leakage below before", "%.4f against %.4f mW" % (standard[1], standard[0]),
                         standard[1] < standard[0]))
-    targets += [(f"{name} slack at least 0", "%+.1f ps" % slack[1][0][name], slack[1][0][name] >= 0)
+    targets += [(f"{name} slack at least 0", "%+.1f ps" % slack[-1][0][name], slack[-1][0][name] >= 0)
                 for name, _, _ in CHECKS]
     rows = [[target, value, "met" if met else "MISSED"] for target, value, met in targets]
-    heading = "Targets after the ECO" if arguments.eco else "Targets after the recovery"
+    if arguments.spares:
+        heading = f"Targets of {names[-1]}, spares counted"
+    elif arguments.eco:
+        heading = "Targets after the ECO"
+    else:
+        heading = "Targets after the recovery"
     lines += [heading, "-" * len(heading), ""] + table(rows, ["Target", "Measured", ""])
+    if arguments.spares:
+        lines += ["", "Leakage is reported but is no target here, because the spares add cells."]
 
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
