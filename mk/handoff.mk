@@ -16,7 +16,7 @@ HANDOFF_FAST   = $(addprefix $(HANDOFF_BASE),_ff.spef _ff.lib)
 HANDOFF_SDC    = $(addprefix $(HANDOFF_BASE),_func.sdc _shift.sdc)
 HANDOFF_VIEWS  = $(HANDOFF_BASE).gds $(HANDOFF_SLOW) $(HANDOFF_FAST) $(HANDOFF_SDC)
 
-.PHONY: handoff check-views
+.PHONY: handoff check-views view-figures
 
 handoff: check-views
 
@@ -57,3 +57,7 @@ $(HANDOFF_BASE).gds: $(HANDOFF_DIR)/gds.key
 check-views: $(HANDOFF_VIEWS)
 	$(PYTHON) flow/check_views.py --netlist $(HANDOFF_BASE).v --lef $(HANDOFF_BASE).lef \
 	  --def $(HANDOFF_SOURCE).def --slow $(HANDOFF_BASE)_ss.lib --fast $(HANDOFF_BASE)_ff.lib
+
+# Main figures of the timing models, as the integration notes tabulate them
+view-figures: $(HANDOFF_BASE)_ss.lib $(HANDOFF_BASE)_ff.lib
+	$(PYTHON) -B flow/view_figures.py $^
