@@ -188,7 +188,8 @@ recover-gate: $(LAYOUT_DIR)/10_recovered.odb
 	$(PYTHON) flow/slack_gate.py recover $(LAYOUT_DIR)/reports/10_recovered.rpt
 
 ci: model schedule unit function-checks function-checks-error-clear place check-floorplan place-gate early \
-	route eco eco-gate equivalence recover recover-gate eco-error-clear eco-gate-error-clear equivalence-error-clear
+	route eco eco-gate equivalence recover recover-gate eco-error-clear eco-gate-error-clear equivalence-error-clear \
+	spares check-spares
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff
