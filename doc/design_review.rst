@@ -291,3 +291,79 @@ which is in the patch.
        stage.
      - Bench run ``errors`` (``judged_behind_table_write`` with a data
        beat beyond the group count)
+
+Spare cells (release 1.2)
+-------------------------
+
+The spare plan was read against the requirements and the project as it
+stood, by cases through the scan checks, the clock tree, the frozen check of
+sign-off and the free sites beside the control registers. Each case below
+has its fix and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A spare scan flip-flop is on no chain, so the floorplan and scan
+       target check and the scan netlist check fail (9,186 of 9,215 scan
+       flops on a chain, and the spares' SE not from ``scan_en``).
+     - high
+     - Both checks leave cells with the spare prefix out of the chain count
+       and the scan enable rule, and require every input of such a cell on
+       a net from a spare tie cell.
+     - ``make check-spares``, ``make scan-check`` on ``12_spares``, and
+       ``make check-spares-faults``, where both checks fail on a spare taken
+       off its tie net, a loaded spare output and a spare moved beyond its
+       distance
+   * - A fix clocks a spare flip-flop from the nearest clock-gate output,
+       the read pointer's gate beside the group counter, so the new register
+       loads only while that gate is enabled.
+     - high
+     - The specification chooses the leaf net by the clock root that the
+       register needs (ungated tree or the gate with its enable), never by
+       place, and gives the longest wire to an ungated leaf (35.0 um) and
+       its effect on skew.
+     - Specification, section Spare cells; the wire is reported by
+       ``flow/spare_plan.py`` from the routed netlist
+   * - The frozen check counts added flip-flops against ``clock_tree`` and
+       added gates against ``logic``, so the spare layout fails it.
+     - medium
+     - ``except = ["spare_*"]`` with its reason. The frozen check was run
+       once on the spare layout without the ``except``: ``clock_tree`` and
+       ``logic`` each failed with 29 changes, the 29 added spare
+       flip-flops, and the added gates and tie cells did not count against
+       ``logic``. With it, both pass and note the 29 changes they allow.
+     - Sign-off's frozen check in every run of
+       ``signoff/garcinia_ntt_spares.toml``; the spare check of
+       ``make check-spares`` covers what it waives
+   * - A bound on ``nets_rerouted`` taken from the same run's diff can't
+       fail, and the normal router moves neighbours and clock trunks
+       (release 1.1 moved 62 neighbours for 95 patch nets).
+     - medium
+     - The tie nets are routed alone in a scratch database where every
+       other net is special wiring, and their wiring is spliced into the
+       placed DEF. The goal is the fixed plan figure (75 tie nets), and the
+       stage fails if the wiring diff names any other net.
+     - Goal ``nets_rerouted`` at most 75; ``flow/eco_windows.py`` in the
+       stage
+   * - A spare group beside the ingress registers finds no free run of 25
+       sites and splits.
+     - low
+     - The plan maps the free runs first, splits the group by kind (gates
+       at 15 um, flip-flops at 25 um), lets each cell take the nearest
+       fitting place, and adds a group at any register left beyond a
+       distance.
+     - ``flow/spare_plan.py`` report (free-run map, largest distance per
+       function); ``make check-spares`` checks the distances again
+   * - With every other wire held, 69 of 1,585 spare input pins had no
+       access point in a first trial, and spare flip-flops under held M2
+       wires shorted to them (their cell has four M2 strips).
+     - high
+     - The plan takes only places where each input pin has two free M2
+       tracks and the flip-flop's own M2 strips keep clear of every wire.
+     - The scratch route of ``make spares`` ends with no DRC violation;
+       sign-off's drc over the changed windows

@@ -78,14 +78,29 @@ The SDC files differ from release 1.0's only in the register clock pin
 that stands for the mean clock arrival. The clock insertion and skew and
 the port budgets are unchanged.
 
+Release 1.2
+-----------
+
+Release 1.2 adds 777 spare and tie cells to release 1.1's layout so that a
+later fix of the control logic can be made in metal alone. The function,
+the ports, the pin shapes and order, the outline and the clock tree are
+release 1.1's, and no cell of 1.1 moved or changed master. Only the views
+change: the GDS and the netlist gain the spares (tied inputs, open outputs),
+75 new tie nets are routed, and the SPEF and timing models are taken again.
+The LEF holds the same pins and shapes as release 1.0's. Only its title
+line differs, and the place of the VDD and VSS pins in the file, because the
+1.2 database is read back from a DEF (compared in the working build). A top that reads the 1.2 views
+needs no other change, and the budgets below still hold.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the released
-layout, ``11_error_clear`` (release 1.1, the error clear ECO on the
-Vt-recovered layout), and then checks them against each other.
-``HANDOFF_DESIGN=10_recovered`` writes release 1.0's views instead, and
-``HANDOFF_DIR`` moves the output.
+layout, ``12_spares`` (release 1.2, the spare cells in the error clear
+layout), and then checks them against each other.
+``HANDOFF_DESIGN=11_error_clear`` and ``HANDOFF_DESIGN=10_recovered`` write
+the views of releases 1.1 and 1.0 instead, and ``HANDOFF_DIR`` moves the
+output.
 
 ==========================  ===================================================
 File                        Contents and use at the chip top
@@ -127,23 +142,30 @@ the model as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``. Setup and hold at an input are counted from the ``clk`` pin, so a
 setup below zero means that data may arrive after the clock edge at the pin.
 
-These are the main figures of the models written from ``10_recovered``
-(``make handoff`` at commit d32cd54, release 1.0). The 1.1 models were not
-tabulated again. Each is the first point of its tables,
-at zero input transition and the smallest load, and the larger of rise and
-fall.
+These are the main figures of the models written from ``12_spares``
+(``make handoff`` and ``make view-figures``, which runs
+``flow/view_figures.py``, in the working build at commit 9847054, release
+1.2). Each is the first point of its tables, at zero input transition and
+the smallest load, rounded to the picosecond. It is the larger of rise and
+fall, except the earliest clock arrival, which is the smaller.
 
 ==================================  ===========  ===========
 Figure                              SS           FF
 ==================================  ===========  ===========
 ``clk`` to the registers            245-308 ps   174-224 ps
-Minimum period                      670 ps       532 ps
+Minimum period                      671 ps       532 ps
 ``clk`` to ``out_*``, latest        588 ps       343 ps
-``clk`` to ``in_ready``, latest     474 ps       290 ps
-Setup at ``in_*``, largest          -67 ps       -89 ps
-Hold at ``in_*``, largest           178 ps       152 ps
+``clk`` to ``in_ready``, latest     477 ps       292 ps
+Setup at ``in_*``, largest          -68 ps       -90 ps
+Hold at ``in_*``, largest           179 ps       152 ps
 Setup and hold at ``out_ready``     69, 145 ps   9, 124 ps
 ==================================  ===========  ===========
+
+Against the models of release 1.0 (``make handoff HANDOFF_DESIGN=10_recovered``
+in the same build, which gives the release 1.0 table of commit d32cd54 to
+the picosecond), ``in_ready`` is 2.5 ps later at SS and 1.5 ps at FF, the
+setup at ``in_*`` about 0.7 ps larger in magnitude, and the SS minimum
+period 0.6 ps longer. The rest moved by less than 0.4 ps.
 
 The kit's extraction rules hold one RC model and its layer values are a
 single set, so the platform cannot tell SS wires from FF wires. Both SPEF

@@ -395,6 +395,145 @@ abstract of fakeram_256x128 draws a signal pin 24 nm from the macro's own VSS
 stripe, where the M4 spacing rule asks for 40 nm, and that geometry belongs
 to the kit's model and not to this block.
 
+Spare cells
+-----------
+
+Release 1.2 puts spare cells into release 1.1's layout while every mask is
+still open, so that a later fix of the control logic can be made in metal
+alone. The function does not change. The spares serve the input queue and
+its decode, the group counter and setup, the table-write wait, the pass
+sequencer and the emitter with its tags, not the datapath. These are the
+flip-flops of ``u_ingress``, ``u_sequencer`` and ``u_emitter`` without the
+data words that those units only carry (names with ``_data[``), 693
+registers in the routed netlist of release 1.1. ``eco/spares/plan.json``
+holds the plan and ``flow/spare_plan.py`` derives and places it; the figures
+below are from its report on ``11_error_clear`` (``build/eco/spares/plan.rpt``).
+
+Mix
+^^^
+
+The fan-in of the 693 registers' data pins and of their clock gates'
+enables, up to a register, memory or port, holds 1,629 cells:
+
+=========  =====  ========================================================
+Function   Cells  In the group because
+=========  =====  ========================================================
+INV        676    every scan flip-flop has only QN, so most registers
+                  drive an inverter; a fix needs polarity too
+AO32       102    the most common complex gate (next-state select)
+AND2       100    enables and decode
+AND3       77     decode of the queue head and the state
+AO21       59     set or hold terms
+OR2        54     clears and merges
+BUF        49     load splitting (larger drive in the group)
+NOR2       48     inverting two-input gate
+OAI22      42     inverted two-way select
+XOR2       40     counters and compares
+OA21       30     gated terms
+NAND2      26     inverting two-input gate
+=========  =====  ========================================================
+
+OA332 (68), OA211 (33), the full adder (30) and the rest are left out. A fix
+builds them from the group or from two groups. A gate group therefore holds
+NAND2x1, NOR2x1, AND2x2, AND3x1, OR2x2, AO21x1, OA21x2, AO32x1, OAI22x1,
+XOR2x2, two INVx1, and INVx4 and BUFx4 for a net that needs a larger driver,
+with one TIELOx1 that ties all their inputs (15 cells). A flop group holds
+SDFHx1, the scan flip-flop that 630 of the 693 registers use, its QN
+inverter (INVx1) and a TIELOx1 (3 cells).
+
+A metal-only change can't change a cell's flavour. The gates, inverters,
+buffers and tie cells are SLVT, because a fix on a path with little slack
+needs the fastest cell: 5% of the listed registers have less than 30.5 ps of
+setup slack at SS (the least is 8.5 ps). The flip-flops are RVT, like 94% of
+the listed ones, because a new register starts a path of its own and its
+clock-to-output matters less. With the spares counted the block is 9.0%
+SLVT and 65.5% RVT, against the limits of 25% and 35%.
+
+Distance
+^^^^^^^^
+
+A fix may spend 30 ps at SS on the wire to and from a spare, which 95.5% of
+the listed registers' paths have to spare. With the flow's wire model
+(0.0323 kOhm and 0.173 fF per um), a gate spare sits on one path with a wire
+in and a wire out, driven by the control logic's usual INVx1 (6.39 ps/fF)
+and by the slowest gate of the group (4.42 ps/fF). That allows 15.3 um of
+Manhattan distance, and the plan uses 15 um. A spare flip-flop splits its
+wire over two paths (into D, and out of its inverter), so each leg may take
+the whole budget, which allows 25.4 um; the plan uses 25 um.
+
+Free sites and grid
+^^^^^^^^^^^^^^^^^^^
+
+Half of the core's sites hold fill (654,977 of 1,303,077). Around the
+listed registers the fill lies in short runs: within 5 um of a register in
+its own row, the longest run is under 25 sites (one scan flip-flop) for 327
+of the 693 registers, and 8 have no free site at all. A spare may only take
+fill, and its pins must stay reachable with every other wire held: each
+input pin needs two M2 tracks over it that no other net crosses within
+50 nm, and the flip-flop's own M2 strips must keep clear of every wire on
+their tracks. With that rule the nearest place for a scan flip-flop is at
+most 21.1 um from a listed register (median 2.9 um), and for a two-input
+gate 5.4 um.
+
+Gate groups stand on a 15 um grid and flop groups on a 25 um grid, at every
+grid point that has a listed register within the kind's distance. Each cell
+takes the fitting, reachable place nearest to its group's point, and the tie
+cell the one nearest to the middle of its group, so a group may spread over a
+few rows. Where the grid leaves a register beyond a distance for some
+function, because the nearby fill was taken, a further group of that kind is
+placed at the register itself, and the plan fails if 200 such groups do not
+cover every register. The rest of the standard-cell area gets one gate group
+and one flop group on a 40 um grid wherever no group lies within 20 um.
+
+=======================  ======  ======  ======
+Groups                   Gates   Flops   Cells
+=======================  ======  ======  ======
+grid at the registers    39      24      657
+further, to cover        2       0       30
+thin, 40 um grid         5       5       90
+total                    46      29      777
+=======================  ======  ======  ======
+
+The 777 cells (702 spares and 75 tie cells) are 1.19% of the 65,495 placed
+cells. The farthest listed register is 14.8 um from a gate of each function
+and 24.6 um from a spare flip-flop and its inverter.
+
+Names and connections
+^^^^^^^^^^^^^^^^^^^^^
+
+Every spare is named ``spare_g<group>_<function>_<n>`` (for example
+``spare_g12_nand2_0``), its tie cell ``spare_g<group>_tie_0`` and the tie net
+``spare_g<group>_tie``. All inputs of a group's spares are on its tie net,
+their outputs are open, and the cells and the tie nets are dont_touch. The
+stage writes the spare map, ``build/eco/spares/spare_map.csv``, with each
+spare's group, kind, function, master, flavour and place.
+
+A fix that uses a spare flip-flop cuts its pins off the tie net and joins
+them in metal:
+
+- CLK to a leaf net of the clock tree, chosen by the clock root that the
+  new register needs. A free-running register takes a leaf net whose buffer
+  traces back to ``clk`` without a clock gate (194 of the 404 leaf nets). A
+  register with an enable takes a leaf net below the clock gate with that
+  enable. The leaf net nearest by place is the wrong choice in general: the
+  read pointer's gate output lies beside the group counter, and a register
+  on it would only be clocked while that gate is enabled. The longest wire
+  from a spare flip-flop to a sink of an ungated leaf net is 35.0 um, which
+  adds about 10.7 ps to that leaf at SS (0.0514 kOhm and 0.145 fF per um on
+  the clock layers, 0.45 fF of pin, 1.11 ps/fF for the slowest leaf
+  buffer). Skew is 34.5 ps now, so it would stay under 46 ps of the 60 ps
+  limit.
+- SI, SE and QN into the nearest chain of 459 flops (14 chains have 459 and
+  6 have 460), between two of its flops, with SE on the same scan enable
+  net as its neighbours. That chain grows to 460, the chains stay within
+  one of each other and no coverage is lost. The farthest spare flip-flop
+  is 11.7 um from a flop of such a chain. The chain map of the shift bench
+  is traced from the netlist, so it follows the extra inversion.
+
+A gate spare joins its inputs to the nets it needs and its output to its
+loads, after its tie connections are cut. The tie cell stays as long as any
+spare of its group is unused.
+
 Timing exceptions
 -----------------
 
