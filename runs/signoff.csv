@@ -44,3 +44,18 @@ garcinia_ntt_recovered,setup_slack_ns,0.008918
 garcinia_ntt_recovered,synth_cells,49575
 garcinia_ntt_recovered,timed_endpoints,47338
 garcinia_ntt_recovered,wire_length_um,1.37997e+06
+garcinia_ntt_spares,bench_cycles_per_block,64
+garcinia_ntt_spares,bench_lanes,4
+garcinia_ntt_spares,cell_area_um2,9400.44
+garcinia_ntt_spares,core_area_um2,29772.9
+garcinia_ntt_spares,die_area_um2,58273.5
+garcinia_ntt_spares,excepted_endpoints,0
+garcinia_ntt_spares,exceptions,1
+garcinia_ntt_spares,hold_slack_ns,0.006881
+garcinia_ntt_spares,lane_cycles_per_block,256
+garcinia_ntt_spares,period_ns,0.678
+garcinia_ntt_spares,power_mw,187.241
+garcinia_ntt_spares,setup_slack_ns,0.008737
+garcinia_ntt_spares,synth_cells,48792
+garcinia_ntt_spares,timed_endpoints,47338
+garcinia_ntt_spares,wire_length_um,1.38089e+06
