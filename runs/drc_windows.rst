@@ -265,6 +265,58 @@ The other windows draw the same shapes as the recovered layout's, whose
 runs are above, since both GDS files are streamed from their DEF by the
 same script and the DEFs differ only where the list says.
 
+Spare cells
+-----------
+
+The spare stage of release 1.2 (``12_spares``) adds cells on fill, takes up
+and puts back fillers, and routes the 75 tie nets. ``flow/eco_windows.py
+11_error_clear.def 12_spares.def`` lists the windows within 1 um of every
+added cell or filler, every removed filler and every wire of a net whose
+wiring changed:
+
+.. code-block:: text
+
+   cells added: 777, fillers added: 303
+   cells removed: 0, fillers removed: 2812
+   cells resized: 0
+   nets whose wiring changed: 75
+   windows: 131 of 616
+
+Ten seeds were chosen greedily from the closed layout's draws in
+``runs/drc_draws.txt`` to take in the 131, and ``make -j 2 THREADS=4
+DRC_JOBS=3 drc-cover-spares`` (``DRC_SEEDS_SPARES`` in ``mk/drc.mk``) ran
+them as one target, two at a time with three threads each, in about two and a
+half hours. The draw follows the cells in each window, so six of the ten
+seeds drew one window other than the closed layout's draw of the same
+seed. "Required" counts the windows of the 131 that the run drew and no
+run before it, in the order of the list.
+
+=======  =======  ========  =============  ==========================
+Seed     drc      Required  Stock markers  Same draw as closed
+=======  =======  ========  =============  ==========================
+16       pass     69        105592         yes
+142      pass     28        99011          one window differs
+178      pass     12        103476         one window differs
+41       pass     7         93922          yes
+22       pass     5         95109          one window differs
+299      pass     4         95755          one window differs
+69       pass     2         97601          one window differs
+203      pass     2         102818         yes
+36       pass     1         99054          yes
+87       pass     1         96287          one window differs
+=======  =======  ========  =============  ==========================
+
+All ten runs passed with no marker of a judged rule, and the target's last
+step passed:
+
+.. code-block:: text
+
+   covered 377 of 616 windows (28 x 22 of 9.807 x 9.646 um)
+   required 131 windows of build/signoff/drc-spares/changed.txt, 131 covered
+
+The other windows draw the same shapes as in the error clear layout, whose
+runs are above.
+
 Checks seen to fail
 -------------------
 

@@ -43,3 +43,13 @@ signoff-11,f96061f,sign-off,+8.9,0,+6.9,55 tracks,0,9322.7,65475,"release 1.0 (1
 signoff-12,f96061f,sign-off,+8.9,0,+6.9,,0,9324.3,65495,"release 1.1 (11_error_clear) with --record in the same build; SIGNOFF PASS 30 passed; frozen: 34 added, 14 removed, 0 moved, 157 nets rerouted; own checks pass; handoff VIEWS PASS; its report folder was later emptied by release-2"
 release-2,3cf3a3c,sign-off,+8.9,0,+6.9,,0,9324.3,65495,"release 1.1 with --release on the clean build of f96061f; SIGNOFF PASS 31 passed; record 17 of 17; faults 4 of 4"
 ci-11,3cf3a3c,CI,+7.4,,,,0,,,".ci/run in a fresh clone with empty HOME: exit 0 after 1233 s, with the error clear ECO stage, its gate and equivalence and the function checks of the patched copy"
+ci-12,57c0294,CI,+7.4,,,,0,,,".ci/run in a fresh clone with empty HOME: exit 0 after 1970 s, over the 30-minute aim, while a clean sign-off build (6 jobs) and two DRC runs (3 threads each) shared the 15 cores; the spare stage took 2 min 42 s of it (slack list to wiring diff) and the spare check about 15 s, and its 12_spares.def equals the working build's"
+spares-1,57c0294,layout (spare stage),+7.4,0,+7.0,,0,9400.4,66272,"make spares on 11_error_clear in the working build: 777 cells (702 spares, 75 tie cells) in 75 groups on fill, 2812 fillers taken up and 303 one-site fillers put back, 75 tie nets routed in a scratch database with 72493 nets held (0 DRC violations), wiring diff names exactly the 75 tie nets; flow slack unchanged to 0.1 ps"
+frozen-trial,57c0294,sign-off frozen,,,,,,,,"--only frozen on the spare layout without the except entry: clock_tree and logic each fail with the 29 spare flops (gates and tie cells not counted); with except spare_* all 8 items pass"
+signoff-work-spares,57c0294,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"working build, signoff/garcinia_ntt_spares.toml: every check passes but record, which had no row yet (SIGNOFF FAIL on record alone)"
+signoff-13,dc3eb64,sign-off,+19.1,0,+7.0,,0,9322.7,65475,"closed layout 9_eco in the clean build of make signoff (THREADS=4, SIGNOFF_JOBS=6, SPARES_FLAGS=--record; clone updated to 727e384 before the steps that read changed files); SIGNOFF PASS 29 passed; DEFs of 9_eco to 12_spares equal the working build's"
+signoff-14,dc3eb64,sign-off,+8.9,0,+6.9,,0,9322.7,65475,"release 1.0 (10_recovered) in the same build; SIGNOFF PASS 30 passed, record compared"
+signoff-15,dc3eb64,sign-off,+8.9,0,+6.9,,0,9324.3,65495,"release 1.1 (11_error_clear) in the same build; SIGNOFF PASS 31 passed, record compared, faults 4 of 4"
+signoff-16,dc3eb64,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.2 (12_spares) with --record in the same build; SIGNOFF PASS 30 passed; frozen 777 added, 0 removed, 0 resized, 0 moved, 75 nets rerouted; goals 8 of 8; own checks pass; handoff VIEWS PASS; report in build/signoff/garcinia_ntt_spares"
+release-3,0b51f24,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.2 (12_spares) with --release on the clean build of make signoff (clone of dc3eb64, updated to 727e384 before the steps that read changed files), own --out folder; SIGNOFF PASS 31 passed; record 17 of 17; faults 4 of 4; goals 8 of 8"
+drc-cover-spares,0b51f24,sign-off drc,,,,,0,,,"make -j 2 THREADS=4 DRC_JOBS=3 drc-cover-spares: 10 --only drc runs on 12_spares (DRC_SEEDS_SPARES in mk/drc.mk), all pass, no marker; they cover the 131 windows within 1 um of the spares, tie cells, changed fill and tie wiring (flow/eco_windows.py); six seeds drew one window other than the closed layout's draw"
