@@ -145,7 +145,8 @@ setup below zero means that data may arrive after the clock edge at the pin.
 These are the main figures of the models written from ``12_spares``
 (``make handoff`` and ``make view-figures``, which runs
 ``flow/view_figures.py``, in the working build at commit 9847054, release
-1.2). Each is the first point of its tables, at zero input transition and
+1.2). The clean build of run ``release-3`` wrote views with the same
+figures. Each is the first point of its tables, at zero input transition and
 the smallest load, rounded to the picosecond. It is the larger of rise and
 fall, except the earliest clock arrival, which is the smaller.
 
