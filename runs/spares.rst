@@ -111,9 +111,11 @@ power               187.2 mW             187.2 mW            sign-off
 The flow's noise on release 1.1 was larger than these changes: its own
 setup figure read 1.4 ps below sign-off's on the same layout, and the error
 clear ECO, which did not touch the worst path either, moved sign-off's
-setup by 0.07 ps. The spares moved sign-off's setup by 0.11 ps, through the
-coupling of the tie wires that sign-off extracts, and hold by less than
-0.01 ps. No spare is a clock sink, and the clock report counts the same
+setup by 0.07 ps. The spares moved sign-off's setup by 0.11 ps on the same worst
+path (``g_bank[2]`` read data bit 111 into ``u_crossbar.lane_lower[111]``),
+none of whose nets changed wiring, and hold by less than 0.01 ps. We did
+not trace the cause; coupling to the new tie wires in sign-off's
+extraction is one candidate. No spare is a clock sink, and the clock report counts the same
 9,186 registers as before.
 
 The Vt and TT leakage report (``make vt-report-spares``,
