@@ -83,8 +83,9 @@ nets_rerouted    <= 75  75     the tie nets, routed alone
 ===============  =====  =====  ============================================
 
 The wiring diff of ``flow/eco_windows.py`` against ``11_error_clear`` names
-exactly the 75 tie nets (``spare_g0_tie`` to ``spare_g74_tie``), and the
-stage fails if it names any other net.
+exactly the 75 tie nets (``spare_g0_tie`` to ``spare_g74_tie``,
+``runs/spares_rewired_nets.txt``), and the stage fails if it names any other
+net.
 
 Timing, Vt and leakage
 ----------------------
