@@ -53,3 +53,4 @@ signoff-15,dc3eb64,sign-off,+8.9,0,+6.9,,0,9324.3,65495,"release 1.1 (11_error_c
 signoff-16,dc3eb64,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.2 (12_spares) with --record in the same build; SIGNOFF PASS 30 passed; frozen 777 added, 0 removed, 0 resized, 0 moved, 75 nets rerouted; goals 8 of 8; own checks pass; handoff VIEWS PASS; report in build/signoff/garcinia_ntt_spares"
 release-3,0b51f24,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.2 (12_spares) with --release on the clean build of make signoff (clone of dc3eb64, updated to 727e384 before the steps that read changed files), own --out folder; SIGNOFF PASS 31 passed; record 17 of 17; faults 4 of 4; goals 8 of 8"
 drc-cover-spares,0b51f24,sign-off drc,,,,,0,,,"make -j 2 THREADS=4 DRC_JOBS=3 drc-cover-spares: 10 --only drc runs on 12_spares (DRC_SEEDS_SPARES in mk/drc.mk), all pass, no marker; they cover the 131 windows within 1 um of the spares, tie cells, changed fill and tie wiring (flow/eco_windows.py); six seeds drew one window other than the closed layout's draw"
+ci-12b,0b51f24,CI,+7.4,,,,0,,,".ci/run in a fresh clone with empty HOME on an otherwise idle machine: exit 0 after 1515 s, within the 30-minute aim; the spare stage took 2 min 13 s of it (slack list to wiring diff), and its 12_spares.def equals the working build's"

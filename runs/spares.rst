@@ -172,6 +172,7 @@ Not run or not shown:
 - The spares are not on any scan chain, and no test of the spares
   themselves (for example a stuck-at fault of a spare) is possible until one
   is used.
-- CI passed with the stage in it, but in 1,970 s, over its 30-minute aim,
-  while the clean build and two drc runs shared the machine. It was not run
-  again on an idle machine.
+- CI passed with the stage in it twice: in 1,970 s (run ``ci-12``), over
+  its 30-minute aim, while the clean build and two drc runs shared the
+  machine, and in 1,515 s (run ``ci-12b``) on an otherwise idle machine, of
+  which the spare stage took 2 min 13 s.
