@@ -65,6 +65,8 @@ Bits       Field                    Values
 3:0        operation                0
 7:4        ``log16_length``         2 to 5 (length N = 16^log16_length)
 8          ``inverse``              0 forward, 1 inverse
+9          ``to_fabric``            0 final pass to the hash engine, 1 every
+                                    pass to the fabric (release 1.3)
 20:16      ``column_blocks_m1``     column count C = 8 * (value + 1)
 26:24      ``pass_index``           0 to log16_length - 1
 47:32      ``first_group``          index of the first group that follows
@@ -77,6 +79,24 @@ group_count`` is at most N/16. A valid setup applies to the next
 ``group_count`` groups, which take the indices ``first_group``,
 ``first_group + 1`` and so on. It replaces any earlier setup, including one
 whose groups have not all arrived.
+
+``to_fabric`` chooses where the groups of the setup leave. With 0, a group
+of the final pass (``pass_index = log16_length - 1``) leaves with
+``out_dest = 1``, for the Merkle hash engine, and a group of an earlier pass
+with ``out_dest = 0``. With 1, every group of the setup leaves with
+``out_dest = 0``, final pass included, for a transform whose result goes
+back to memory (an inverse transform, or a forward transform for a
+product). The bit never changes ``out_data``, ``out_last`` or the order of
+the beats, and it applies to the forward and the inverse direction alike.
+It is part of the setup like the other fields: a closed buffer keeps the
+value of the setup that it was filled under, however it was closed (by a
+later setup or table write, because it was full, or at the last group of
+its setup), and every beat of its groups carries the ``out_dest`` of that
+value while it drains, whatever setup arrives meanwhile. An invalid setup
+leaves the earlier setup's value in force, an error clear never changes it,
+and after reset no setup is in force, so the next valid setup sets it.
+Release 1.2 and earlier ignore bit 9 and behave as with 0, so a host that
+writes 0 there sees their behaviour.
 
 Table write (operation 1)
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -170,6 +190,7 @@ Field       Value
 ==========  =================================================================
 out_data    columns 8k to 8k+7 of row q after the pass, for block k
 out_dest    1 if the group's setup had ``pass_index = log16_length - 1``
+            and ``to_fabric = 0``, else 0
 out_last    1 on the last beat of the group's last block
 ==========  =================================================================
 
@@ -224,6 +245,13 @@ Table write against twiddle reads   the write waits until every buffer
 Pass setup against buffers          a setup closes the buffer being filled
                                     and is taken at once; every closed buffer
                                     keeps the setup that it was filled under
+Setup with another ``to_fabric``    the buffer that it closes keeps the
+closing a buffer                    earlier setup's bit; the new bit applies
+                                    from the next group on
+Setup arriving while a buffer       the draining buffer's beats keep the
+drains                              ``out_dest`` of the bit it was filled
+                                    under; the new bit reaches only groups
+                                    taken after the setup
 Configuration inside a group        dropped, ``in_error`` set; the group goes
                                     on and completes
 Data beyond the group count         dropped, ``in_error`` set (also data
@@ -298,7 +326,11 @@ after edge H+2                           ``in_ready`` may rise; it is high
 =======================================  ====================================
 
 After reset no setup is in force, both buffers are empty, and every beat
-not judged by edge L+1 is dropped. A table write that has not been applied
+not judged by edge L+1 is dropped. A reset during a drain ends it: the
+beats of that buffer that have not been taken are lost, and the first group
+after reset takes ``out_dest`` from the setup that follows the reset alone
+(with ``to_fabric = 0`` there, a final pass leaves with ``out_dest = 1``
+whatever the setup before the reset said). A table write that has not been applied
 by edge L+1 is dropped too. The host can't see from the ports whether a
 waiting write was applied before the reset, so it sends such a write again. The tables and
 the bank contents are kept. Every group in flight is lost. A beat offered in
