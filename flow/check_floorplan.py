@@ -11,6 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
 from defread import Def, ORIENTS, is_physical, lef_sizes  # noqa: E402
+from fix_chains import FixMapError, layout_names, read_fix_map  # noqa: E402
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 PLAN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco", "spares", "plan.json")
@@ -186,7 +187,8 @@ REPEATERS = ("BUF", "HB", "INV", "CKINV", "DLL")
 INVERTERS = ("INV", "CKINV")
 
 
-def check_chains(design, prefix, pins):
+def check_chains(design, prefix, pins, fix=None):
+    used, registers = used_spares(design, fix)
     pin_net, loads = {}, {}
     for net, terms in design.nets.items():
         for inst, pin in terms:
@@ -217,10 +219,12 @@ def check_chains(design, prefix, pins):
 
     lengths = []
     seen = set()
+    orders = []
     for n in range(CHAINS):
         net = pin_net.get("scan_in[%d]" % n)
         length = 0
         reached = False
+        orders.append([])
         while net is not None:
             stops = reach(net)
             if any(inst == "PIN" and pin == "scan_out[%d]" % n for inst, pin, _ in stops):
@@ -230,33 +234,136 @@ def check_chains(design, prefix, pins):
             if len(step) != 1 or step[0] in seen:
                 break
             seen.add(step[0])
+            orders[-1].append(step[0])
             length += 1
             net = pin_net.get((step[0], "QN"))
         expect(reached, "chain %d from scan_in[%d] does not reach scan_out[%d]" % (n, n, n))
         lengths.append(length)
-    flops = [i for i, (m, _) in design.components.items() if m.startswith("SDF") and not i.startswith(prefix)]
+    flops = [i for i, (m, _) in design.components.items()
+             if m.startswith("SDF") and (not i.startswith(prefix) or i in registers)]
     expect(len(seen) == len(flops), "%d of %d scan flops are on a chain" % (len(seen), len(flops)))
     for inst in sorted(seen):
-        expect(not inst.startswith(prefix), "spare %s is on a chain" % inst)
+        expect(not inst.startswith(prefix) or inst in registers, "spare %s is on a chain" % inst)
+    for inst, wanted in sorted(registers.items()):
+        chain = next((n for n, order in enumerate(orders) if inst in order), None)
+        if not expect(chain == wanted["chain"], "used spare flop %s is on %s, the fix map has chain %d" % (
+                inst, "no chain" if chain is None else "chain %d" % chain, wanted["chain"])):
+            continue
+        order = orders[chain]
+        following = order[order.index(inst) + 1] if order.index(inst) + 1 < len(order) else None
+        expect(following == wanted["before"], "used spare flop %s sits before %s, the fix map has %s" % (
+            inst, following, wanted["before"]))
     expect(lengths and max(lengths) - min(lengths) <= 1, "chains are not balanced: %s" % lengths)
     enabled = {(inst, pin) for inst, pin, parity in reach(pin_net.get("scan_en")) if parity == 0}
     for inst, (master, _) in design.components.items():
-        if master.startswith(("SDF", "ICG")) and not inst.startswith(prefix):
+        if master.startswith(("SDF", "ICG")) and (not inst.startswith(prefix) or inst in registers):
             expect((inst, "SE") in enabled, "SE of %s is not driven from scan_en" % inst)
 
-    # Spares sit off the chains with every input on a tie net
+    # Spares sit off the chains with every input on a tie net, unless the fix map uses them
     ties = tie_nets(design, prefix, pins)
-    spares = [(inst, master) for inst, (master, _) in design.components.items() if inst.startswith(prefix)]
+    spares = [(inst, master) for inst, (master, _) in design.components.items()
+              if inst.startswith(prefix) or inst in used]
     for inst, master in spares:
         if master.startswith("TIE"):
             continue
         if not expect(master in pins, "no LEF view of %s (spare %s)" % (master, inst)):
             continue
+        if inst in used:
+            check_used(inst, master, used[inst], pins, pin_net)
+            continue
         for pin in pins[master]["INPUT"]:
             net = pin_net.get((inst, pin))
             expect(net in ties, "input %s of spare %s is %s" % (pin, inst, "on net %s, not a tie net" % net
                                                                    if net else "on no net"))
-    return lengths, len(spares)
+    return lengths, len(spares), len(used)
+
+
+def used_spares(design, fix):
+    """Layout names of the spares that the fix map uses, and the chain of each of its flops."""
+    if fix is None:
+        return {}, {}
+    names = layout_names(fix, design.components)
+    used = {}
+    for spare, name in sorted(names.items()):
+        if expect(name is not None, "used spare %s is not in the DEF" % spare):
+            used[name] = fix["spare_table"][spare]
+    registers = {names[r["spare"]]: r["chain"] for r in fix["registers"] if names[r["spare"]]}
+    return used, registers
+
+
+def check_used(inst, master, spare, pins, pin_net):
+    signal = pins[master]["INPUT"] + pins[master]["OUTPUT"]
+    expect(master == spare["master"], "used spare %s is a %s, the fix map has %s" % (inst, master, spare["master"]))
+    for pin in sorted(set(signal) | set(spare["pins"])):
+        net = pin_net.get((inst, pin))
+        if not expect(pin in signal, "used spare %s has no pin %s, which the fix map lists" % (inst, pin)):
+            continue
+        expect(net == spare["pins"].get(pin), "pin %s of used spare %s is on %s, the fix map has %s" % (
+            pin, inst, net or "no net", spare["pins"].get(pin) or "no net"))
+    inputs = [pin_net.get((inst, pin)) for pin in pins[master]["INPUT"]]
+    expect(not inputs or any(net != spare["tie_net"] for net in inputs),
+           "used spare %s is still on its tie net %s" % (inst, spare["tie_net"]))
+
+
+def clock_path(design, pins, net):
+    """Nets and cells from a clock net back through buffers and inverters to a clock gate, the
+    clk port or another cell."""
+    path = []
+    for _ in range(64):
+        path.append(net)
+        if ("PIN", "clk") in design.nets.get(net, []):
+            return path, "clk"
+        driver = next((inst for inst, pin in design.nets.get(net, []) if inst != "PIN" and pin in pins.get(
+            design.components.get(inst, ("", None))[0], {}).get("OUTPUT", [])), None)
+        if driver is None:
+            return path, None
+        path.append(driver)
+        master = design.components[driver][0]
+        if master.startswith("ICG"):
+            return path, driver
+        if not master.startswith(("BUF", "HB", "INV", "CKINV")):
+            return path, None
+        net = next((n for n, terms in design.nets.items() if (driver, "A") in terms), None)
+    return path, None
+
+
+def read_rewired(path):
+    """Nets that flow/eco_windows.py --nets listed as rewired."""
+    try:
+        with open(path) as handle:
+            return [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        read_fault("can't read the rewired nets: %s" % error)
+
+
+def check_fix(design, fix, pins, rewired=None):
+    """Every net of the fix map holds the pins it adds and none that it removes, and each new
+    register's clock comes from the leaf buffer and root that the fix map gives."""
+    for name in rewired or []:
+        expect(name in fix["net_table"], "net %s was rewired, and the fix map does not list it" % name)
+    terms = {net: set(pins) for net, pins in design.nets.items()}
+    names = layout_names(fix, design.components)
+    for register in fix["registers"]:
+        clock = register["clock"]
+        path, root = clock_path(design, pins, clock["leaf_net"])
+        expect(len(path) > 1 and path[1] == clock["buffer"], "leaf net %s of %s is driven by %s, the fix map has %s" % (
+            clock["leaf_net"], register["register"], path[1] if len(path) > 1 else "nothing", clock["buffer"]))
+        expect(root is not None and clock["root"] in path + [root],
+               "clock of %s traces back to %s, the fix map has root %s" % (
+                   register["register"], root or "no clock gate or port", clock["root"]))
+    for name, (added, removed) in sorted(fix["net_table"].items()):
+        if not expect(name in terms, "net %s of the fix map is not in the DEF" % name):
+            continue
+        for inst, pin in sorted(added):
+            expect((names.get(inst) or inst, pin) in terms[name], "net %s lacks %s/%s, which the fix adds" % (
+                name, inst, pin))
+        for inst, pin in sorted(removed):
+            expect((names.get(inst) or inst, pin) not in terms[name],
+                   "net %s still holds %s/%s, which the fix removes" % (name, inst, pin))
+    made = sorted(name for name in design.nets if name.startswith("to_fabric_"))
+    for name in made:
+        expect(name in fix["net_table"], "net %s is not in the fix map" % name)
+    return len(fix["net_table"]), len(made), len(fix["change_table"])
 
 
 def tie_nets(design, prefix, pins):
@@ -348,9 +455,12 @@ def clock_nets(design, pin_net):
     return reached
 
 
-def check_spares(design, plan, rows, sizes, pins, counts):
+def check_spares(design, plan, rows, sizes, pins, counts, fix=None):
     prefix = plan["prefix"]
     dbu = design.dbu
+    names = layout_names(fix, design.components) if fix else {}
+    used = {names[name] or name for name in names}
+    clock_pins = {(names[r["spare"]], "CLK"): r["clock"]["leaf_net"] for r in fix["registers"]} if fix else {}
 
     # The DEF as read against its own counts
     expect(counts.get("COMPONENTS") == len(design.components),
@@ -362,7 +472,7 @@ def check_spares(design, plan, rows, sizes, pins, counts):
             pin_net[pin if inst == "PIN" else (inst, pin)] = net
 
     # Map against the DEF
-    mapped = {row["name"]: row for row in rows}
+    mapped = {names.get(row["name"]) or row["name"]: row for row in rows}
     expect(len(mapped) == len(rows), "the map names a spare twice")
     for name, row in mapped.items():
         master, location = design.components.get(name, (None, None))
@@ -392,8 +502,13 @@ def check_spares(design, plan, rows, sizes, pins, counts):
         expect(found == wanted, "group %d has %s, the plan %s" % (
             number, sorted((found - wanted).elements()), sorted((wanted - found).elements())))
         tie_rows = [row for row in members if row["function"] == "tie"]
+        spent = all(row["name"] in names for row in members if row["function"] != "tie")
+        tie_net = tie_rows[0]["tie_net"] if tie_rows else None
+        # A group whose spares are all used may have lost its tie net, but the tie cell stays
+        if spent and tie_net not in ties and len(tie_rows) == 1:
+            continue
         expect(len({row["tie_net"] for row in members}) == 1 and len(tie_rows) == 1
-               and ties.get(tie_rows[0]["tie_net"]) == tie_rows[0]["name"],
+               and ties.get(tie_net) == tie_rows[0]["name"],
                "group %d is not on one tie net from its own tie cell" % number)
 
     # Ties, loads and the clock tree
@@ -402,10 +517,13 @@ def check_spares(design, plan, rows, sizes, pins, counts):
     for net in clock:
         expect(not net.startswith(prefix), "spare net %s is in the clock tree" % net)
         for inst, pin in design.nets.get(net, []):
-            expect(not inst.startswith(prefix), "spare pin %s/%s is on clock net %s" % (inst, pin, net))
+            if clock_pins.get((inst, pin)) == net:
+                continue
+            expect(not (inst.startswith(prefix) or inst in used),
+                   "spare pin %s/%s is on clock net %s" % (inst, pin, net))
     for name, row in mapped.items():
         master = design.components.get(name, (None, None))[0]
-        if master is None or row["function"] == "tie":
+        if master is None or row["function"] == "tie" or name in used:
             continue
         if not expect(master in pins, "no LEF view of %s (spare %s)" % (master, name)):
             continue
@@ -430,14 +548,20 @@ def check_spares(design, plan, rows, sizes, pins, counts):
             registers[name] = (round(location[0] * dbu) + width // 2, round(location[1] * dbu) + height // 2)
     expect(registers, "no listed register in the DEF")
     places = collections.defaultdict(list)
+    unused_places = collections.defaultdict(list)
     for name, row in mapped.items():
         master, location = design.components.get(name, (None, None))
         if row["function"] == "tie" or location is None or master not in sizes:
             continue
-        places[(row["kind"], row["function"])].append(
-            (round(location[0] * dbu) + round(sizes[master][0] * dbu) // 2,
-             round(location[1] * dbu) + round(ROW_HEIGHT * dbu) // 2))
+        place = (round(location[0] * dbu) + round(sizes[master][0] * dbu) // 2,
+                 round(location[1] * dbu) + round(ROW_HEIGHT * dbu) // 2)
+        places[(row["kind"], row["function"])].append(place)
+        if name not in used:
+            unused_places[(row["kind"], row["function"])].append(place)
+    for name in set(registers) & used:
+        del registers[name]
     largest = {}
+    lost = []
     for kind, group in plan["groups"].items():
         bound = round(group["distance_um"] * dbu)
         for function in sorted({function for function, _ in group["cells"]}):
@@ -455,7 +579,34 @@ def check_spares(design, plan, rows, sizes, pins, counts):
                 expect(False, "%s has no %s spare %s within %s um (nearest %s)" % (
                     name, kind, function, group["distance_um"],
                     "none" if distance is None else "%.3f um" % (distance / dbu)))
-    return len(rows), len(groups), len(registers), len(clock), largest
+            if not fix:
+                continue
+            left = unused_places.get((kind, function), [])
+            for name, (x, y) in sorted(registers.items()):
+                distance = min((abs(x - px) + abs(y - py) for px, py in left), default=None)
+                if distance is None or distance > bound:
+                    lost.append((name, "%s/%s" % (kind, function), None if distance is None else distance / dbu,
+                                 group["distance_um"]))
+    return len(rows), len(groups), len(registers), len(clock), largest, lost
+
+
+def print_lost(lost, registers):
+    """Listed registers that no unused spare of a function reaches within the plan's distance."""
+    print("  once the used spares are gone, %d of %d listed registers lack a function within its distance" % (
+        len({row[0] for row in lost}), registers))
+    if not lost:
+        return
+    rows = [(name, function, "none" if distance is None else "%.2f" % distance, "%g" % bound)
+            for name, function, distance, bound in lost]
+    header = ("Register", "Function", "Nearest unused, um", "Plan, um")
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(4)]
+    rule = "  " + "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  " + "  ".join(text.ljust(width) for text, width in zip(header, widths)))
+    print(rule)
+    for row in rows:
+        print("  " + "  ".join(text.ljust(width) for text, width in zip(row, widths)))
+    print(rule)
 
 
 def main():
@@ -464,11 +615,22 @@ def main():
     parser.add_argument("placed", nargs="?", help="DEF of the placed design")
     parser.add_argument("--spares", default=PLAN, help="spare plan, for the prefix of the spare cells")
     parser.add_argument("--spare-map", help="spare map to hold the placed design's spares to")
+    parser.add_argument("--fix-map", help="fix map of a metal fix, whose used spares count as chain flops and gates")
+    parser.add_argument("--rewired", help="nets whose wiring the fix changed (flow/eco_windows.py --nets), "
+                                          "which the fix map must list")
     args = parser.parse_args()
-    if args.spare_map and not args.placed:
-        parser.error("--spare-map needs the DEF of the placed design")
+    if args.rewired and not args.fix_map:
+        parser.error("--rewired needs --fix-map")
+    if (args.spare_map or args.fix_map) and not args.placed:
+        parser.error("--spare-map and --fix-map need the DEF of the placed design")
     plan = read_plan(args.spares)
     spare_map = read_map(args.spare_map, plan) if args.spare_map else None
+    fix = None
+    if args.fix_map:
+        try:
+            fix = read_fix_map(args.fix_map)
+        except FixMapError as error:
+            read_fault("fix map %s: %s" % (args.fix_map, error))
     sizes = lef_sizes([os.path.join(PLATFORM, f) for f in os.listdir(PLATFORM) if f.endswith(".lef")])
     pins = lef_pins([os.path.join(PLATFORM, f) for f in os.listdir(PLATFORM) if f.endswith(".lef")])
     floorplan = Def(args.floorplan)
@@ -481,10 +643,13 @@ def main():
         ("layers", lambda: check_layers(os.path.dirname(os.path.abspath(__file__)), placed)),
     ]
     if placed:
-        groups.append(("chains", lambda: check_chains(placed, plan["prefix"], pins)))
+        groups.append(("chains", lambda: check_chains(placed, plan["prefix"], pins, fix)))
+    if fix:
+        rewired = read_rewired(args.rewired) if args.rewired else None
+        groups.append(("fix map", lambda: check_fix(placed, fix, pins, rewired)))
     if spare_map:
         counts = stated_counts(args.placed)
-        groups.append(("spares", lambda: check_spares(placed, plan, spare_map, sizes, pins, counts)))
+        groups.append(("spares", lambda: check_spares(placed, plan, spare_map, sizes, pins, counts, fix)))
     failed = 0
     for name, check in groups:
         before = len(failures)
@@ -492,15 +657,21 @@ def main():
         if name == "utilization":
             print("floorplan: core %.1f x %.1f um, utilization %.1f %%" % (result[1], result[2], result[0]))
         if name == "chains":
-            lengths, spares = result
+            lengths, spares, used = result
             print("chains: %d, lengths %d to %d" % (len(lengths), min(lengths), max(lengths))
-                  + (", %d spare cells set aside" % spares if spares else ""))
+                  + (", %d spare cells set aside" % (spares - used) if spares - used else "")
+                  + (", %d used by the fix map" % used if used else ""))
+        if name == "fix map":
+            print("fix map: %d nets with their pins, %d nets made, %d pins moved" % result
+                  + (", %d nets rewired" % len(rewired) if rewired is not None else ""))
         if name == "spares":
-            cells, count, registers, clock, largest = result
+            cells, count, registers, clock, largest, lost = result
             print("spares: %d cells in %d groups, %d listed registers, clock tree of %d nets" % (
                 cells, count, registers, clock))
             print("  largest distance to a spare, um: "
                   + ", ".join("%s/%s %.2f" % (kind, function, value) for (kind, function), value in largest.items()))
+            if fix:
+                print_lost(lost, registers)
         for failure in failures[before:]:
             print("FAIL %s: %s" % (name, failure))
         failed += len(failures) > before

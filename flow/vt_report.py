@@ -13,6 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
 from defread import Def, flavor, is_physical  # noqa: E402
+from fix_chains import FixMapError, read_fix_map  # noqa: E402
 
 LIB_DIR = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM")
 FAMILIES = ("AO", "OA", "SIMPLE", "INVBUF", "SEQ")
@@ -146,9 +147,12 @@ def clock_tree(design):
     return cells
 
 
-def flow_report(path):
+def flow_report(path, others=False):
     """Every line of a stage report, as name and figure. A line that is not
-    a name with a figure, and an optional figure before the stage, fails."""
+    a name with a figure, and an optional figure before the stage, fails,
+    unless others is set: the metal fix's stage report adds a comment, headings
+    and lines of its own timing runs, which are passed over, and a name that
+    stands twice fails."""
     if not os.path.exists(path):
         raise ReportError(f"no flow report {path}")
     figures = {}
@@ -157,14 +161,18 @@ def flow_report(path):
             if not line.strip():
                 continue
             match = re.fullmatch(r"([a-z][a-z0-9_ ]*?) (-?[0-9.]+)(?: before (-?[0-9.]+))?\s*", line)
+            if not match and others:
+                continue
             if not match:
                 raise ReportError(f"{path}:{number}: unparsed line '{line.rstrip()}'")
+            if others and match.group(1) in figures:
+                raise ReportError(f"{path}:{number}: '{match.group(1)}' stands twice")
             figures[match.group(1)] = float(match.group(2))
     return figures
 
 
-def flow_slack(path):
-    figures = flow_report(path)
+def flow_slack(path, others=False):
+    figures = flow_report(path, others)
     slack = {}
     for name, _, line in CHECKS:
         if f"{line} wns_ps" not in figures:
@@ -232,7 +240,49 @@ def summary(def_path, leakage, srams):
         "macros": macros,
         "spares": spares,
         "spare_power": spare_power,
+        "masters": {inst: master for inst, (master, _) in design.components.items()},
     }
+
+
+def metal_fix(before, after, arguments):
+    """Fails on a standard cell or SRAM that the fix added, removed or gave another master. Physical
+    cells are only counted, since the frozen check of sign-off holds them."""
+    cells = {inst for inst, master in list(before.items()) + list(after.items()) if not is_physical(master)}
+    changed = sorted(inst for inst in cells if before.get(inst) != after.get(inst))
+    if changed:
+        described = []
+        for inst in changed[:5]:
+            if inst not in before:
+                described.append(f"{inst} added as {after[inst]}")
+            elif inst not in after:
+                described.append(f"{inst} removed")
+            else:
+                described.append(f"{inst} changed master from {before[inst]} to {after[inst]}")
+        raise ReportError(f"{len(changed)} cells differ between {arguments.before_def} and {arguments.after_def}, "
+                          + "; ".join(described))
+    physical = [sum(1 for master in side.values() if is_physical(master)) for side in (before, after)]
+    if physical[0] != physical[1]:
+        return f"Taps, fill and decaps number {physical[0]} before and {physical[1]} after the fix."
+    return ""
+
+
+def fix_spares(path, masters, leakage):
+    """Spares that the fix map uses, by flavour, with their TT leakage."""
+    try:
+        fix = read_fix_map(path)
+    except FixMapError as error:
+        raise ReportError(f"fix map {path}: {error}")
+    used, power = collections.Counter(), collections.Counter()
+    for spare in fix["spares"]:
+        master = masters.get(spare["name"])
+        if master is None:
+            renamed = [r["register"] for r in fix["registers"] if r["spare"] == spare["name"]]
+            master = masters.get(renamed[0]) if renamed else None
+        if master != spare["master"]:
+            raise ReportError(f"used spare {spare['name']} is a {master}, the fix map has {spare['master']}")
+        used[flavor(master)] += 1
+        power[flavor(master)] += leakage[master]
+    return {"used": used, "power": power}
 
 
 def share(counter, kind):
@@ -267,6 +317,10 @@ def main():
     mode.add_argument("--spares", action="store_true",
                       help="the DEFs are releases 1.1 and 1.2, which adds spare cells: release 1.0 "
                            "is reported beside them, with the spares alone by flavour, and leakage is no target")
+    mode.add_argument("--fix", action="store_true",
+                      help="the second DEF is a metal-only fix on the first: it fails unless every cell keeps "
+                           "its master, and reports the spares that the fix map uses by flavour")
+    parser.add_argument("--fix-map", help="fix map of the metal fix, for --fix")
     parser.add_argument("--release-1-0", help="DEF of release 1.0, for --spares")
     parser.add_argument("--flow-1-0", help="stage report of release 1.0 (default: reports/ beside its DEF)")
     parser.add_argument("--signoff-1-0", default=SIGNOFF_1_0, help="sign-off report.json of release 1.0")
@@ -285,6 +339,8 @@ def main():
         layouts.insert(0, (arguments.release_1_0, flow, arguments.signoff_1_0))
     elif arguments.release_1_0 or arguments.flow_1_0:
         parser.error("--release-1-0 and --flow-1-0 go with --spares only")
+    if arguments.fix_map and not arguments.fix:
+        parser.error("--fix-map goes with --fix only")
 
     try:
         slack = []
@@ -292,6 +348,8 @@ def main():
             figures, reason = signoff_slack(signoff, def_path)
             if figures is not None:
                 slack.append((figures, f"sign-off, {signoff}"))
+            elif arguments.fix:
+                slack.append((flow_slack(flow, others=True), f"flow, {flow} ({reason})"))
             elif arguments.spares:
                 slack.append((flow_slack(flow), f"flow, {flow} ({reason})"))
             else:
@@ -312,6 +370,11 @@ def main():
             if counted == 0 or counted != placed:
                 raise ReportError(f"{arguments.after_def} holds {counted} spare cells, "
                                   f"{arguments.flow_after} reports {placed:.0f}")
+
+        # A metal-only fix keeps every cell and its master
+        if arguments.fix:
+            fix_changes = metal_fix(summaries[0]["masters"], summaries[1]["masters"], arguments)
+            used = fix_spares(arguments.fix_map, summaries[1]["masters"], leakage) if arguments.fix_map else None
     except (OSError, ValueError, KeyError, ReportError) as error:
         sys.exit(f"vt_report: {error}")
 
@@ -319,12 +382,29 @@ def main():
     before, after = summaries[-2], summaries[-1]
     if arguments.spares:
         title = "Vt mix and TT leakage with the spare cells of release 1.2"
+    elif arguments.fix:
+        title = "Vt mix and TT leakage of the metal-only fix of release 1.3"
     elif arguments.eco:
         title = "Vt mix and TT leakage before and after the error clear ECO"
     else:
         title = "Vt mix and TT leakage before and after the Vt recovery"
     lines = [title, "=" * len(title), ""]
-    if arguments.spares:
+    if arguments.fix:
+        cells = sum(after["counts"]["all"].values())
+        lines += [
+            f"Written by flow/vt_report.py from {arguments.before_def} and {arguments.after_def}"
+            + (f", with the spares of {arguments.fix_map}." if arguments.fix_map else "."),
+            "",
+            f"{names[1]} changes wiring alone. Every one of its {cells} standard cells and",
+            f"{sum(after['macros'].values())} SRAMs stands in {names[0]} with the same master, so the Vt shares",
+            f"and the TT leakage below are those of {names[0]}, and the spares that the fix",
+            "uses keep the flavours they were placed with. Taps and fill are left out, and",
+            f"the clock tree ({before['tree']} cells before, {after['tree']} after) is counted in the first table.",
+            "",
+        ]
+        if fix_changes:
+            lines += [fix_changes, ""]
+    elif arguments.spares:
         trees = ", ".join(str(s["tree"]) for s in summaries[:-1]) + f" and {after['tree']}"
         lines += [
             f"Written by flow/vt_report.py from {layouts[0][0]}, {layouts[1][0]} and {layouts[2][0]}.",
@@ -397,6 +477,22 @@ def main():
             "",
         ]
 
+    if arguments.fix and used is not None:
+        rows = []
+        for kind in ("R", "L", "SL"):
+            left = after["spares"][kind] - used["used"][kind]
+            rows.append([VT_NAMES[kind], "%d" % used["used"][kind], "%d" % left, "%.3f" % used["power"][kind]])
+        rows.append(["total", "%d" % sum(used["used"].values()),
+                     "%d" % (sum(after["spares"].values()) - sum(used["used"].values())),
+                     "%.3f" % sum(used["power"].values())])
+        heading = f"Spare cells of {names[-1]}"
+        lines += [heading, "-" * len(heading), ""] + table(
+            rows, ["Vt", "Used by the fix", "Left", "TT leakage of the used, uW"]) + [
+            "",
+            "The tie cells of the spare groups are counted with the spares that are left.",
+            "",
+        ]
+
     rows = [[name] + ["%+.1f" % s[0][name] for s in slack] for name, _, _ in CHECKS]
     lines += ["Worst slack, ps", "---------------", ""] + table(rows, ["Check"] + names) + [""]
     lines += [f"{n}: {source}" for n, (_, source) in zip(names, slack)] + [""]
@@ -406,13 +502,17 @@ def main():
         ("SLVT share at most %.0f %%" % SLVT_MOST, "%.1f %%" % share(after_all, "SL"), share(after_all, "SL") <= SLVT_MOST),
         ("RVT share at least %.0f %%" % RVT_LEAST, "%.1f %%" % share(after_all, "R"), share(after_all, "R") >= RVT_LEAST),
     ]
-    if not arguments.eco and not arguments.spares:
+    if arguments.fix:
+        same = (all(share(after_all, kind) == share(before["counts"]["all"], kind) for kind in VT_NAMES)
+                and abs(standard[1] - standard[0]) < 1e-9)
+        targets.append(("shares and leakage those of %s" % names[0], "same" if same else "differ", same))
+    if not arguments.eco and not arguments.spares and not arguments.fix:
         targets.append(("standard-cell TT leakage below before", "%.4f against %.4f mW" % (standard[1], standard[0]),
                         standard[1] < standard[0]))
     targets += [(f"{name} slack at least 0", "%+.1f ps" % slack[-1][0][name], slack[-1][0][name] >= 0)
                 for name, _, _ in CHECKS]
     rows = [[target, value, "met" if met else "MISSED"] for target, value, met in targets]
-    if arguments.spares:
+    if arguments.spares or arguments.fix:
         heading = f"Targets of {names[-1]}, spares counted"
     elif arguments.eco:
         heading = "Targets after the ECO"
@@ -421,6 +521,8 @@ def main():
     lines += [heading, "-" * len(heading), ""] + table(rows, ["Target", "Measured", ""])
     if arguments.spares:
         lines += ["", "Leakage is reported but is no target here, because the spares add cells."]
+    if arguments.fix:
+        lines += ["", "Leakage is no target here, because the fix changes no cell."]
 
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")

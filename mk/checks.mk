@@ -11,7 +11,12 @@ CHECK_SEED ?= 1
 CHECK_LAYOUT  ?= $(lastword $(sort $(filter-out %_first.odb,$(wildcard $(LAYOUT_DIR)/[0-9]_*.odb))))
 CHECK_STAGE    = $(if $(CHECK_LAYOUT),$(basename $(notdir $(CHECK_LAYOUT))),layout)
 CHECK_NETLIST ?= $(CHECK_DIR)/$(CHECK_STAGE).v
-SCAN_REPORT   ?= $(wildcard $(LAYOUT_DIR)/reports/scan_chains.rpt)
+
+# A metal fix that uses spare flops has a chain report of its own and a fix
+# map, which its make include gives as SCAN_REPORT_<stage> and FIX_MAP_<stage>.
+# The placement stage's report serves every other stage.
+SCAN_REPORT   ?= $(or $(SCAN_REPORT_$(CHECK_STAGE)),$(wildcard $(LAYOUT_DIR)/reports/scan_chains.rpt))
+CHECK_FIX_MAP ?= $(FIX_MAP_$(CHECK_STAGE))
 
 CHECK_WORK   = $(CHECK_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
 CHECK_MODELS = $(CHECK_WORK)/cells.v $(CHECK_WORK)/memory_enables.sv $(wildcard sim/fakeram*.sv)
@@ -42,7 +47,7 @@ $(CHECK_WORK)/memory_enables.sv: $(CHECK_NETLIST) tests/netlist/memory_enables.p
 scan-check: $(CHECK_NETLIST) $(CHECK_MODELS) tests/scan/scan_shift_tb.sv
 	@echo "scan check of $(CHECK_NETLIST)"
 	@$(PYTHON) -B tests/scan/scan_chains.py $(CHECK_NETLIST) --map $(CHECK_WORK)/scan_chain_map.sv \
-	  $(if $(SCAN_REPORT),--report $(SCAN_REPORT)); traced=$$?; \
+	  $(if $(SCAN_REPORT),--report $(SCAN_REPORT)) $(if $(CHECK_FIX_MAP),--fix-map $(CHECK_FIX_MAP)); traced=$$?; \
 	$(SIMULATE) $(SIMULATE_FLAGS) $(SIMULATE_SEED) $(CHECK_SEED) $(CHECK_WORK)/scan_chain_map.sv $(CHECK_MODELS) \
 	  $(CHECK_NETLIST) tests/scan/scan_shift_tb.sv $(SIMULATE_TOP) scan_shift_tb > $(CHECK_WORK)/scan_shift.log 2>&1; \
 	simulated=$$?; \

@@ -27,6 +27,10 @@
 #                             windows within 1 um of a spare, a tie cell,
 #                             changed fill or a tie net's wiring, which
 #                             DRC_SEEDS_SPARES must draw.
+#   make drc-cover-to-fabric  the metal fix (13_to_fabric, in
+#                             mk/to_fabric_checks.mk): the same for the windows
+#                             within 1 um of a wire of a net that the fix
+#                             rewired, which DRC_SEEDS_TO_FABRIC must draw.
 
 PYTHON     ?= python3
 LAYOUT_DIR ?= build/layout
