@@ -15,7 +15,8 @@ export LAYOUT_DIR THREADS NETLIST SDC
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
 	ci function-checks function-checks-error-clear place-gate eco-gate vt-mix cts route finish eco gds clock-report equivalence signoff \
-	signoff-closed signoff-recovered signoff-error-clear signoff-spares release equivalence-recovered recover-gate
+	signoff-closed signoff-recovered signoff-error-clear signoff-spares signoff-to-fabric release release-spares \
+	equivalence-recovered recover-gate
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -166,8 +167,10 @@ eco-gate: $(LAYOUT_DIR)/9_eco.odb
 	$(PYTHON) flow/slack_gate.py eco $(LAYOUT_DIR)/reports/9_eco.rpt
 
 # Continuous integration
-# Sign-off's function group on the RTL, the models and unit benches, then the
-# flow at full size as far as it goes, with the early sign-off on its DEF.
+# Sign-off's function group on the RTL and on the patched copies, the models
+# and unit benches, and the flow at full size through the timing ECO, with the
+# early sign-off on its placed DEF. The stages that start from the routed
+# database (10_recovered and later) are left to make signoff.
 SIGNOFF_CONFIG ?= signoff/garcinia_ntt.toml
 
 function-checks:
@@ -178,6 +181,12 @@ function-checks-error-clear: eco-src
 	signoff run $(ERROR_CLEAR_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
 	  --out build/signoff/ci-function-error-clear
 
+# and of release 1.3's
+.PHONY: function-checks-to-fabric
+function-checks-to-fabric: to-fabric-src
+	signoff run $(TO_FABRIC_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff/ci-function-to-fabric
+
 equivalence: $(LAYOUT_DIR)/9_eco.odb
 	$(EQUIVALENCE) $(LAYOUT_DIR)/9_eco.v $(SYNTH_DIR)/hints build/equivalence
 
@@ -187,9 +196,19 @@ equivalence-recovered: $(LAYOUT_DIR)/10_recovered.odb
 recover-gate: $(LAYOUT_DIR)/10_recovered.odb
 	$(PYTHON) flow/slack_gate.py recover $(LAYOUT_DIR)/reports/10_recovered.rpt
 
-ci: model schedule unit function-checks function-checks-error-clear place check-floorplan place-gate early \
-	route eco eco-gate equivalence recover recover-gate eco-error-clear eco-gate-error-clear equivalence-error-clear \
-	spares check-spares
+# The function checks run one after another in a make of their own, beside
+# the flow, which takes about as long. Four layout threads leave cores for
+# them. Their output follows the flow's once both have ended.
+ci: THREADS = 4
+ci:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory function-checks function-checks-error-clear function-checks-to-fabric \
+	  > build/ci-function-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory -j 3 -O model schedule unit place check-floorplan place-gate early \
+	  route eco eco-gate equivalence; flow_status=$$?; \
+	wait $$checks; check_status=$$?; \
+	cat build/ci-function-checks.log; \
+	test $$flow_status -eq 0 && test $$check_status -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff
@@ -203,16 +222,18 @@ clean:
 RECOVERED_CONFIG   ?= signoff/garcinia_ntt_recovered.toml
 ERROR_CLEAR_CONFIG ?= signoff/garcinia_ntt_error_clear.toml
 SPARES_CONFIG      ?= signoff/garcinia_ntt_spares.toml
+TO_FABRIC_CONFIG   ?= signoff/garcinia_ntt_to_fabric.toml
 SIGNOFF_FLAGS      ?=
 SIGNOFF_JOBS       ?= $(THREADS)
 RECOVERED_FLAGS    ?= $(SIGNOFF_FLAGS)
 ERROR_CLEAR_FLAGS  ?= $(SIGNOFF_FLAGS)
 SPARES_FLAGS       ?= $(SIGNOFF_FLAGS)
+TO_FABRIC_FLAGS    ?= $(SIGNOFF_FLAGS)
 
 # Every run that a record names keeps its own folder until make clean
 SIGNOFF_RUNS ?= build/signoff
 
-signoff: signoff-closed signoff-recovered signoff-error-clear signoff-spares handoff
+signoff: signoff-closed signoff-recovered signoff-error-clear signoff-spares signoff-to-fabric handoff
 
 # The netlist checks run in a second make, which finds the layout's newest
 # checkpoint only once the layout exists.
@@ -242,6 +263,18 @@ signoff-spares: eco-error-clear spares spares-gds equivalence-spares check-spare
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_spares
 	$(MAKE) vt-report-spares
 
-# The release bars on the spares configuration, in a folder of their own
-release: signoff-spares
+# Release 1.3 needs release 1.2's layout and the fix map, which make
+# fix-map holds to what the generator writes
+signoff-to-fabric: spares fix-map to-fabric to-fabric-gds equivalence-to-fabric check-to-fabric check-to-fabric-faults
+	$(MAKE) clock-report CLOCK_DESIGN=13_to_fabric
+	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/13_to_fabric.odb \
+	  SCAN_REPORT=$(LAYOUT_DIR)/reports/13_to_fabric_chains.rpt
+	signoff run $(TO_FABRIC_CONFIG) -j $(SIGNOFF_JOBS) $(TO_FABRIC_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_to_fabric
+	$(MAKE) vt-report-to-fabric
+
+# The release bars, each configuration in a folder of its own
+release: signoff-to-fabric
+	signoff run $(TO_FABRIC_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RUNS)/garcinia_ntt_to_fabric_release
+
+release-spares: signoff-spares
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RUNS)/garcinia_ntt_spares_release

@@ -3,10 +3,10 @@
 PYTHON     ?= python3
 LAYOUT_DIR ?= build/layout
 
-# The source database, the layout with spare cells (release 1.2);
-# HANDOFF_DESIGN=11_error_clear and HANDOFF_DESIGN=10_recovered give the
-# views of releases 1.1 and 1.0
-HANDOFF_DESIGN ?= 12_spares
+# The source database, the fixed layout of release 1.3;
+# HANDOFF_DESIGN=12_spares, 11_error_clear and 10_recovered give the views
+# of releases 1.2, 1.1 and 1.0
+HANDOFF_DESIGN ?= 13_to_fabric
 HANDOFF_DIR    ?= build/handoff
 
 HANDOFF_SOURCE = $(LAYOUT_DIR)/$(HANDOFF_DESIGN)

@@ -79,9 +79,10 @@ vt-report-to-fabric: $(LAYOUT_DIR)/13_to_fabric.odb
 # DRC of the windows within 1 um of a wire whose net the fix rewired, in
 # either DEF. Cells and fill are those of 12_spares, so the other windows
 # are drc-cover-spares' and drc-cover-error-clear's.
-# The seeds are chosen from the draws of runs/drc_draws.txt and of the spare
-# layout's runs once the windows are known, as for drc-cover-spares.
-DRC_SEEDS_TO_FABRIC ?=
+# The fix changes 19 of the 616 windows. The seeds are the fewest whose
+# draws on the closed layout (runs/drc_draws.txt) cover them, chosen
+# greedily: 59 draws 11, 86 draws 4, 44 and 197 draw 2 each.
+DRC_SEEDS_TO_FABRIC ?= 59 86 44 197
 
 drc-cover-to-fabric: $(LAYOUT_DIR)/to_fabric.gds $(LAYOUT_DIR)/13_to_fabric.def
 	@test -n "$(DRC_SEEDS_TO_FABRIC)" || { echo "DRC_SEEDS_TO_FABRIC is empty: choose seeds that draw the changed windows"; exit 1; }
