@@ -76,14 +76,16 @@ puts "fix route: [dict size $routed] nets to route, [dict size [dict filter $rou
 # Layers
 # The top routing layer stays at M7, because the router draws afresh any
 # net with wire above its top layer, the clock leaf nets on M5 among them.
-# The new wiring keeps to the fix's own layers by set_net_routing instead,
-# and flow/splice_fix.py holds it to them.
+# The new wiring keeps to the fix's own layers by a per-net layer range
+# instead (a hook of the layout tool), and flow/splice_fix.py holds it to
+# them.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set nets [get_nets $names]
 if {[llength $nets] != [dict size $routed]} {
   error "fix route: [llength $nets] of [dict size $routed] nets found by name"
 }
-set_net_routing -layers $::env(TF_ROUTE_LAYERS) $nets
+source $::env(LAYOUT_HOOKS)
+hold_net_layers $::env(TF_ROUTE_LAYERS) $nets
 
 global_route -verbose
 set drc_report $reports/13_to_fabric_route_drc.rpt

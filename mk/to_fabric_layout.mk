@@ -32,7 +32,7 @@ to-fabric: $(LAYOUT_DIR)/13_to_fabric.odb
 $(LAYOUT_DIR)/13_to_fabric.key: $(LAYOUT_DIR)/12_spares.def $(LAYOUT_DIR)/12_spares.spef $(TF_STAGE_MAP) \
 		$(SPARE_DIR)/spares.tcl $(TF_SDC) flow/setup.tcl flow/fix_list.py flow/eco_to_fabric.tcl \
 		flow/splice_fix.py flow/fix_route.tcl flow/fix_finish.tcl flow/fix_timing.tcl flow/eco_windows.py \
-		flow/vt_mix.py flow/fix_chains.py FORCE
+		flow/vt_mix.py flow/fix_chains.py tools/layout_hooks.tcl FORCE
 	$(call update_key,$(THREADS) $(LAYOUT) $(TF_ROUTE_LAYERS) $(TF_TOP_LAYER))
 
 $(LAYOUT_DIR)/13_to_fabric.odb: export TF_FIX_LIST = $(TF_STAGE)/fix_map.tcl
