@@ -29,10 +29,11 @@ write_spef $results/13_to_fabric.spef
 read_spef $results/13_to_fabric.spef
 
 # Wiring by metal alone, and the router's rules over the whole die
-set wiring_faults [check_wiring -verbose]
+source $::env(LAYOUT_HOOKS)
+set wiring_faults [wiring_faults]
 set drc_report $reports/13_to_fabric_drc.rpt
 file delete $drc_report
-detailed_route -check_only -output_drc $drc_report
+router_drc $drc_report
 if {![file exists $drc_report]} {
   error "fix finish: the router wrote no DRC report"
 }
