@@ -367,3 +367,83 @@ has its fix and the check or run that covers it.
        tracks and the flip-flop's own M2 strips keep clear of every wire.
      - The scratch route of ``make spares`` ends with no DRC violation;
        sign-off's drc over the changed windows
+
+Metal fix for the destination bit (release 1.3)
+-----------------------------------------------
+
+The plan of the metal fix was read by one reviewer against the requirements
+and the project as it stood. Each case below has its fix and the check or
+run that covers it. The last three rows were found while the fix was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Release 1.1's four fault patches edit ``build/eco/error_clear/src``,
+       which the 1.3 bench never reads, so all four survive and the faults
+       check fails.
+     - high
+     - Release 1.3 has its own copies of them, aimed at
+       ``build/eco/to_fabric/src``, beside its four faults of the bit.
+     - Sign-off's faults check of ``signoff/garcinia_ntt_to_fabric.toml``,
+       8 of 8 caught
+   * - The scan check compares with the placement stage's chain report (459
+       where a chain now has 460), so it and the shift map fail on a
+       correct fix.
+     - high
+     - The stage writes its own chain report (``flow/fix_chains.py``),
+       traced from the fixed netlist and held to the placement report and
+       the fix map, and the scan check takes it for ``13_to_fabric``.
+     - ``make scan-check-to-fabric``; ``make check-to-fabric-faults``, where
+       the scan check and the shift simulation fail with the old report
+   * - Redrawing whole nets that are routed already (the clock leaf net on
+       M4 to M7 among them) changes layers above the fix's top layer and
+       moves every sink on that leaf.
+     - high
+     - The changed nets keep their old wiring, the router adds only
+       branches in a scratch database with every other wire held, and the
+       splice fails if old wiring of a net outside the tie nets moved.
+       Everything from V4 up is frozen.
+     - The stage's wiring diff and layer check; sign-off's frozen layers V4
+       to Pad and ``clock_tree``
+   * - A flop group whose flip-flop and inverter are both used would lose
+       its tie cell, which changes the base layers.
+     - medium
+     - Every tie cell stays, even with no spare left on it (the stage
+       never deletes a cell), and the goals allow no removed cell.
+     - Goal ``cells_removed`` 0; frozen ``base_layers`` and ``placement``
+   * - A comparison of the two syntheses by name flags almost every gate,
+       and release 1.1's patch tool stops at the first new register.
+     - high
+     - ``flow/fix_map.py`` compares by endpoints and z3 proofs, takes a new
+       register as a cut point (its output a free source, its D and clock
+       new endpoints) and maps the difference onto spare functions.
+     - The fix map's report (2 endpoints differ, 2 new registers, both
+       rectifications proved); ``make equivalence-to-fabric`` EQUIVALENT
+   * - A first trial put the new flip-flop in front of a chain flop whose
+       scan input net runs on M5. The branch took a new V4 via up to it, so
+       the M5 mask changed and frozen ``layer/M5`` failed.
+     - medium
+     - The fix map prefers a chain flop whose scan input net stays at or
+       below M4, and the stage fails on any change above M4.
+     - The second frozen trial; ``flow/splice_fix.py layers`` in the stage
+   * - The setup registers (west) and the close registers (east) are 55 um
+       apart, so the net from ``to_fabric`` to ``close_to_fabric`` is far
+       beyond the 15 um gate distance of the plan.
+     - low
+     - The generator picks the inverter with the least estimated delay,
+       an INVx4 beside ``to_fabric`` (16.95 ps estimated). The path has
+       over 400 ps of setup slack at SS.
+     - ``flow/fix_timing.tcl`` in the stage; sign-off's slack check
+   * - The equivalence checker pairs registers by name, and a spare
+       flip-flop keeps its spare name, so the proof on the fixed netlist
+       ended with no answer.
+     - medium
+     - The check reads a copy of the netlist in which the two spares carry
+       the names of their registers from the fix map; cells and nets are
+       unchanged.
+     - ``make equivalence-to-fabric`` (``flow/fix_names.py``) EQUIVALENT

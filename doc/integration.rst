@@ -78,6 +78,27 @@ The SDC files differ from release 1.0's only in the register clock pin
 that stands for the mean clock arrival. The clock insertion and skew and
 the port budgets are unchanged.
 
+Release 1.3
+-----------
+
+Release 1.3 adds bit 9 of the pass setup, ``to_fabric``. With 1 every group
+of the setup leaves with ``out_dest = 0``, for the fabric, its final pass
+included. With 0 the final pass goes to the hash engine as before. A host
+written for release 1.2 or earlier must write 0 to bit 9 of every pass setup
+to keep that behaviour, because those releases ignore the bit and it may
+hold anything there. The hash engine's side of the ports doesn't change:
+it still takes a beat when ``out_dest = 1``, and now receives no beat of a
+setup with ``to_fabric = 1``.
+
+The fix is in metal alone (M2 to M4 and V1 to V3), with four of release
+1.2's spares. The ports, the pin shapes and order, the outline, the cells and
+their places, fill included, are release 1.2's, and so are the LEF and
+every mask from V4 up. The netlist changes in its connections (16 nets), the
+GDS in the three metal and three via layers, and the SPEF and timing models
+are taken again. The clock tree gains two sinks on existing leaf nets, and
+its insertion delay and skew are unchanged. A top that reads the 1.3 views
+needs no other change.
+
 Release 1.2
 -----------
 
@@ -96,8 +117,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the released
-layout, ``12_spares`` (release 1.2, the spare cells in the error clear
-layout), and then checks them against each other.
+layout, ``13_to_fabric`` (release 1.3, the metal fix on the spare layout),
+and then checks them against each other. ``HANDOFF_DESIGN=12_spares``,
+``11_error_clear`` and ``10_recovered`` give the views of the earlier
+releases.
 ``HANDOFF_DESIGN=11_error_clear`` and ``HANDOFF_DESIGN=10_recovered`` write
 the views of releases 1.1 and 1.0 instead, and ``HANDOFF_DIR`` moves the
 output.

@@ -77,6 +77,18 @@ drain has read every word, and drained only after its last write-back. It is
 closed when it is full, when the last group of its setup has arrived, or when
 a pass setup or a table write arrives after some of its groups.
 
+From release 1.3 the setup's ``to_fabric`` bit travels with the buffer like
+its other fields. Ingress holds it in a setup register (``to_fabric``),
+loaded with the rest of the setup, and copies it into the close registers
+(``close_to_fabric``) by either way of closing, full or last group at the
+fill grant, or a setup or table write at the configuration turn. The
+sequencer then stores the final-pass flag of each buffer as
+``pass_index = log16_length - 1`` and not ``close_to_fabric``, and the
+emitter tags every beat of a draining buffer with that stored flag. A setup
+that arrives while a buffer drains therefore changes only the buffers closed
+after it. The bit costs two registers and one gate, so that a fix of the
+routed layout can be made from spares.
+
 Input queue and error flag
 --------------------------
 
@@ -531,8 +543,108 @@ them in metal:
   is traced from the netlist, so it follows the extra inversion.
 
 A gate spare joins its inputs to the nets it needs and its output to its
-loads, after its tie connections are cut. The tie cell stays as long as any
-spare of its group is unused.
+loads, after its tie connections are cut. Every tie cell stays, even once
+its group's spares are all used, because removing it would change the base
+layers.
+
+Metal fix for the destination bit
+---------------------------------
+
+Release 1.3 adds the ``to_fabric`` bit of the pass setup to the layout of
+release 1.2 in metal alone, with its spares. No cell is added, removed,
+moved or resized, fill included. The RTL change is a patch in
+``eco/to_fabric`` on top of release 1.1's, synthesized as a copy of its own.
+
+Logic difference
+^^^^^^^^^^^^^^^^
+
+``flow/fix_map.py`` compares the copy's netlist with the routed netlist of
+``12_spares`` endpoint by endpoint (register and clock-gate inputs, memory
+inputs and ports) on 8,192 random patterns, with the outputs of registers
+that only the new netlist has taken as free sources in both. Gate and net
+names differ between the two syntheses, so nothing is matched by name except
+registers. Of 14,473 endpoints, the two final-pass flags of the sequencer
+(``buffer_final_pass[0]`` and ``[1]``) differ, and two registers are new:
+``u_ingress.to_fabric`` and ``u_ingress.close_to_fabric``. A new register is
+a cut point: its output is a free source, its D a new endpoint, and its
+clock comes from the clock gate that clocks its neighbours in the new
+netlist.
+
+=========================  ==============================================
+Point                      In the routed netlist
+=========================  ==============================================
+``to_fabric`` D            net ``_24200_``, bit 9 of the queue head (the
+                           D of ``request_data[9]``), proved equal by z3
+``to_fabric`` clock        ``clockgate$_16``, the gate of the setup
+                           registers (``inverse``, ``log16_length``)
+``close_to_fabric`` D      the complement of ``to_fabric``'s QN
+``close_to_fabric`` clock  ``clockgate$_22``, the gate of the close
+                           registers (``close_inverse`` and the rest)
+final-pass flags           ``_25089_``, the compare that both flags load,
+                           replaced by ``_25089_ AND QN(close_to_fabric)``
+=========================  ==============================================
+
+The generator searches each differing endpoint's routed cone, nearest net
+first, for one net that a single spare gate can replace, with the new
+registers' outputs and the net itself (or their complements, at the cost of
+an inverter) as its inputs. It takes the cheapest such gate that makes every
+endpoint behind the net equal to the new netlist on all patterns, and z3
+then proves each endpoint equal. Both flags load the compare net
+``_25089_`` and nothing else does, so one AND2 serves both.
+
+Spares and connections
+^^^^^^^^^^^^^^^^^^^^^^
+
+The generator chooses the spare flip-flops first, together, each within
+25 um of a leaf net of its register's clock root and of its D net, at the
+least total distance to those and to the nets that it feeds. It then takes
+each gate from the nearest unused spare of its function within 15 um of the
+nets it joins, and each inverter as the one with the least estimated wire
+delay through it (an INVx4 where the net is long). A new flip-flop goes in
+front of the nearest flop of a chain of 459 whose scan input net stays at or
+below M4, so its SI joins that net, its QN drives that flop's SI, and its SE
+joins that flop's scan enable net. The two new flip-flops take different
+chains. The committed fix map lists every used spare with the net on each
+pin, every pin that moves, and every net that is made, gains or loses a pin,
+with the tie nets of the groups that gave spares. Its 16 nets are the bound
+on ``nets_rerouted``.
+
+=====================  ============  =========================================
+Spare                  Function      Role
+=====================  ============  =========================================
+``spare_g52_sdff_0``   SDFHx1        ``to_fabric``, chain 2
+``spare_g53_sdff_0``   SDFHx1        ``close_to_fabric``, chain 4
+``spare_g23_inv4_0``   INVx4         Q of ``to_fabric`` for ``close_to_fabric``
+``spare_g64_and2_0``   AND2x2        the rectified final-pass flag
+=====================  ============  =========================================
+
+The setup registers stand in the west of the ingress and the close
+registers 55 um east of them, so the net from the INVx4 to
+``close_to_fabric`` runs 51 um, beyond the gate distance of the plan. Its
+estimate at the wire model is 17 ps with the INVx4 driving it, and the path
+is register to register. After the fix, ``stride_log16[1]`` of the sequencer
+is 15.15 um from the nearest unused AND2, beyond the 15 um of the plan, and
+every other listed register keeps every function within its distance.
+
+Routing and layers
+^^^^^^^^^^^^^^^^^^
+
+``flow/eco_to_fabric.tcl`` moves the map's pins in the database of
+``12_spares``. ``flow/splice_fix.py`` then trims the wiring of each net that
+lost a pin, back to the nearest junction or remaining pin. The new branches
+and made nets are routed on M2 to M4 in a scratch database read from that
+DEF (``flow/fix_route.tcl``), where every other net is held as special
+wiring and the changed nets keep their old wiring as regular wire, so the
+router adds a branch and redraws nothing. The splice copies only the new
+wiring back, and fails if the old wiring of any net other than a tie net
+moved or new wiring leaves M2 to M4. Every tie cell stays, and no fill
+changes. The fix changes M2 to M4 and V1 to V3, because the tie branches of
+the used spares reach M4. From V4 up nothing may change, and the stage fails
+otherwise.
+
+A clock leaf net gains only a branch to the new flip-flop's CLK pin, which
+stands 13.5 and 9.8 um from the nearest sink of its leaf. The clock tree keeps its buffers and
+places, so insertion delay and skew stay those of release 1.2.
 
 Timing exceptions
 -----------------

@@ -98,3 +98,14 @@ equivalence-to-fabric: $(LAYOUT_DIR)/13_to_fabric.odb $(TF_SYNTH)/garcinia_ntt.v
 	$(PYTHON) -B flow/fix_names.py $(LAYOUT_DIR)/13_to_fabric.v $(FIX_MAP) build/equivalence-to-fabric/named.v
 	cd $(TF_SRC) && $(EQUIVALENCE) $(CURDIR)/build/equivalence-to-fabric/named.v $(CURDIR)/$(TF_SYNTH)/hints \
 	  $(CURDIR)/build/equivalence-to-fabric/work
+
+# Picture of the used spares and the fix's wiring over the placement
+.PHONY: to-fabric-picture
+to-fabric-picture: runs/to_fabric.png
+
+runs/to_fabric.png: flow/picture_fix.tcl $(FIX_MAP) FORCE
+	@mkdir -p build/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_DIR))/13_to_fabric.def PICTURE=$(abspath $@) \
+	  PICTURE_FIX=$(abspath $(TF_DIR))/stage/fix_map.tcl \
+	  $(VIEWER) -exit flow/picture_fix.tcl > build/pictures/to_fabric.log 2>&1 \
+	  && test -s $@ || { tail -n 20 build/pictures/to_fabric.log; rm -f $@; exit 1; }
