@@ -317,6 +317,43 @@ step passed:
 The other windows draw the same shapes as in the error clear layout, whose
 runs are above.
 
+Metal fix
+---------
+
+The metal fix of release 1.3 (``13_to_fabric``) changes wiring only, on M2
+to M4 and V1 to V3, of the 16 nets of its fix map. ``flow/eco_windows.py
+12_spares.def 13_to_fabric.def`` lists the windows within 1 um of every wire
+of those nets in either DEF:
+
+.. code-block:: text
+
+   changed: 0 cells and fillers added, 0 removed, 0 resized, 16 nets rewired, 19 windows of 616
+
+Four seeds, chosen greedily from the closed layout's draws, take in the 19,
+and ``make -j 2 drc-cover-to-fabric THREADS=4`` (``DRC_SEEDS_TO_FABRIC`` in
+``mk/to_fabric_checks.mk``, four threads a run, two at a time) ran them in
+49 minutes on the working build (run ``drc-cover-to-fabric``). "Required"
+counts the windows of the 19 that the run drew and no run before it, in the
+order of the list. Seeds 59 and 197 drew two windows each that their draws
+on the closed layout did not.
+
+=======  =======  ========  ==========================
+Seed     drc      Required  Same draw as closed
+=======  =======  ========  ==========================
+59       pass     12        two windows differ
+86       pass     3         yes
+44       pass     2         yes
+197      pass     2         two windows differ
+=======  =======  ========  ==========================
+
+All four runs passed with no marker of a judged rule, and the target's last
+step passed:
+
+.. code-block:: text
+
+   covered 270 of 616 windows (28 x 22 of 9.807 x 9.646 um)
+   required 19 windows of build/signoff/drc-to_fabric/changed.txt, 19 covered
+
 Checks seen to fail
 -------------------
 

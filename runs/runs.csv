@@ -54,3 +54,13 @@ signoff-16,dc3eb64,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.2 (12_spares)
 release-3,0b51f24,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.2 (12_spares) with --release on the clean build of make signoff (clone of dc3eb64, updated to 727e384 before the steps that read changed files), own --out folder; SIGNOFF PASS 31 passed; record 17 of 17; faults 4 of 4; goals 8 of 8"
 drc-cover-spares,0b51f24,sign-off drc,,,,,0,,,"make -j 2 THREADS=4 DRC_JOBS=3 drc-cover-spares: 10 --only drc runs on 12_spares (DRC_SEEDS_SPARES in mk/drc.mk), all pass, no marker; they cover the 131 windows within 1 um of the spares, tie cells, changed fill and tie wiring (flow/eco_windows.py); six seeds drew one window other than the closed layout's draw"
 ci-12b,0b51f24,CI,+7.4,,,,0,,,".ci/run in a fresh clone with empty HOME on an otherwise idle machine: exit 0 after 1515 s, within the 30-minute aim; the spare stage took 2 min 13 s of it (slack list to wiring diff), and its 12_spares.def equals the working build's"
+fix-map-1,736410c+wt,fix map,,,,,,,,"make fix-map-update on 12_spares and the resynthesized 1.3 copy (49384 cells): 2 of 14473 endpoints differ, 2 new registers as cut points, both rectifications proved by z3; 4 spares (2 SDFHx1, INVx4, AND2x2), 16 nets, every wire estimate within its bound; the chain place of to_fabric in front of request_data[170] (scan input net on M5)"
+to-fabric-1,736410c+wt,layout (metal fix),+7.3,0,+7.0,,0,9400.4,66272,"make to-fabric with fix-map-1: 16 nets rewired, exactly the map's; 0 router DRC, 0 wiring faults; M2-M4 and V1-V4 changed (one new V4 via onto the M5 wire of _03671_); chains 2 and 4 to 460"
+frozen-trial-1,736410c+wt,sign-off frozen,,,,,,,,"--only frozen on to-fabric-1 without except: clock_tree fails on spare_g52_sdff_0 and spare_g53_sdff_0 (now on leaf buffers), layer/M5 fails on _03671_ (VIA45 new at 26.604 114.156)"
+fix-map-2,e28abc7,fix map,,,,,,,,"the fix map with chain places whose scan input net stays at or below M4: to_fabric in front of request_data[171] (net _03678_, M3); otherwise as fix-map-1; committed"
+to-fabric-2,77cc7ef,layout (metal fix),+7.4,0,+7.0,,0,9400.4,66272,"make to-fabric with fix-map-2: 16 nets rewired, exactly the map's; M2-M4 and V1-V3 changed, nothing from V4 up; through the fix +238.0 ps setup SS, +14.2 ps hold FF (flow constraints); outside the fix every worst slack equals 12_spares' to 0.1 ps"
+frozen-trial-2,77cc7ef+wt,sign-off frozen,,,,,,,,"--only frozen on to-fabric-2 without except: 18 of 19 items pass; clock_tree fails on exactly the two spare flops; with except both flops, 20 of 20 pass"
+checks-to-fabric,31fac1f,own checks,,,,,,,,"working build, 13_to_fabric: clock report 312.5/34.5 ps SS, 216.6/28.3 ps FF, 9188 register sinks; equivalence EQUIVALENT (renamed copy); check-to-fabric pass (stride_log16[1] AND2 at 15.15 um); bad inputs 15 of 15 as expected and the scan check with the placement report fails; scan shift SCAN PASS through 20 chains; reset PASS"
+signoff-partial-to-fabric,31fac1f,sign-off (part),,,,,,,,"working build, --only frozen,goals,equiv,rtl,structure,clocks,crossings: frozen 20/20, equiv 6/6, rtl 7/7 (8 of 32343 points on random cycles), structure, clocks, crossings pass; the 5 fix goals pass, lane_cycles_per_block and die_area_um2 not measured by that selection"
+ci-13,736410c+wt,CI,+13.7,,,,0,,,".ci/run in a fresh clone with empty HOME of the working tree at 23:27 (the ci target as committed in 31fac1f, 1.3 files not yet committed): exit 0 after 994 s at a load of about 15; function checks of releases 1.0, 1.1 and 1.3 beside the flow; stages from 10_recovered left to make signoff"
+drc-cover-to-fabric,dad8abf,sign-off drc,,,,,0,,,"make -j 2 drc-cover-to-fabric THREADS=4 on the working build's 13_to_fabric (to-fabric-2): 4 --only drc runs (seeds 59 86 44 197), all pass, no marker; they cover the 19 windows within 1 um of the fix's 16 nets in either DEF (flow/eco_windows.py); 49 min"

@@ -6,8 +6,11 @@ of release 1.2 in metal alone. The stage ``13_to_fabric`` (``make
 to-fabric``) reads the committed fix map ``eco/to_fabric/fix_map.json``,
 which ``flow/fix_map.py`` writes from the routed netlist of ``12_spares`` and
 the resynthesized netlist of the patched copy. The figures below are from the
-working build unless a run name says otherwise; its ``13_to_fabric.def`` is
-compared with the clean build's in ``runs/release_4.rst``.
+working build, runs ``fix-map-2``, ``to-fabric-2``, ``frozen-trial-1`` and
+``-2`` and ``checks-to-fabric`` of ``runs/runs.csv``, whose commit column
+writes uncommitted files on top of a commit as ``+wt``. Its
+``13_to_fabric.def`` is compared with the clean build's in
+``runs/release_4.rst``.
 
 .. image:: to_fabric.png
    :width: 800
@@ -22,7 +25,7 @@ SRAMs to the close registers in the east.
 Logic difference and its mapping
 --------------------------------
 
-The patched copy synthesizes to 49,384 cells. Compared endpoint by endpoint
+The patched copy synthesizes to 49,384 cells. In run ``fix-map-2``, compared endpoint by endpoint
 with the routed netlist on 8,192 random patterns, 2 of 14,473 endpoints
 differ (the D pins of ``u_sequencer.buffer_final_pass[0]`` and ``[1]``), and
 two registers are new (``u_ingress.to_fabric``, ``u_ingress.close_to_fabric``).
@@ -113,7 +116,7 @@ Net                                           Wire um  Est. ps  Driver
 ``_13580_`` (clock branch)                    9.83     2.42     BUFx4 (SLVT)
 ============================================  =======  =======  ======================
 
-After routing, ``flow/fix_timing.tcl`` times every path through a pin of
+After routing (run ``to-fabric-2``), ``flow/fix_timing.tcl`` times every path through a pin of
 the fix from the extracted parasitics (flow constraints), at SS and FF in
 both modes (``build/layout/reports/13_to_fabric_fix_paths.rpt``). The least
 slack through the fix, beside the worst of the layout outside it:
@@ -139,7 +142,7 @@ timing.
 Clock
 -----
 
-The clock report (``make clock-report CLOCK_DESIGN=13_to_fabric``) counts
+The clock report (``make clock-report CLOCK_DESIGN=13_to_fabric``, run ``checks-to-fabric``) counts
 9,188 register sinks, the two new ones included, and gives the same
 insertion delay and skew as release 1.2: 312.5 and 34.5 ps at SS, 216.6 and
 28.3 ps at FF, against 380 and 60 ps.
@@ -158,7 +161,7 @@ three metal layers (M2, M3, M4) and three via layers (V1, V2, V3). It can't
 change fewer: a used spare's tie branch must go, and the tie branches of
 groups 52 and 53 reach M4.
 
-A first trial inserted ``to_fabric`` in front of ``request_data[170]``,
+A first trial (runs ``fix-map-1``, ``to-fabric-1`` and ``frozen-trial-1``) inserted ``to_fabric`` in front of ``request_data[170]``,
 whose scan input net runs on M5. The branch took a new V4 via up to that
 wire, and the frozen check failed ``layer/M5`` (``_03671_ (VIA45 new at
 26.604 114.156)``). The generator now prefers a chain flop whose scan input
@@ -167,7 +170,7 @@ net stays at or below M4, and the second trial changed nothing from V4 up.
 Frozen check
 ------------
 
-The trial run without ``except`` (``signoff run ... --only frozen``) printed:
+The trial run without ``except`` on the second layout (``frozen-trial-2``, ``signoff run ... --only frozen``) printed:
 
 .. code-block:: text
 
