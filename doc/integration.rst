@@ -165,11 +165,10 @@ the model as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``. Setup and hold at an input are counted from the ``clk`` pin, so a
 setup below zero means that data may arrive after the clock edge at the pin.
 
-These are the main figures of the models written from ``12_spares``
+These are the main figures of the models written from ``13_to_fabric``
 (``make handoff`` and ``make view-figures``, which runs
-``flow/view_figures.py``, in the working build at commit 9847054, release
-1.2). The clean build of run ``release-3`` wrote views with the same
-figures. Each is the first point of its tables, at zero input transition and
+``flow/view_figures.py``, in the working build at commit 9824941, release
+1.3). Each is the first point of its tables, at zero input transition and
 the smallest load, rounded to the picosecond. It is the larger of rise and
 fall, except the earliest clock arrival, which is the smaller.
 
@@ -179,15 +178,23 @@ Figure                              SS           FF
 ``clk`` to the registers            245-308 ps   174-224 ps
 Minimum period                      671 ps       532 ps
 ``clk`` to ``out_*``, latest        588 ps       343 ps
-``clk`` to ``in_ready``, latest     477 ps       292 ps
+``clk`` to ``in_ready``, latest     482 ps       294 ps
 Setup at ``in_*``, largest          -68 ps       -90 ps
 Hold at ``in_*``, largest           179 ps       152 ps
 Setup and hold at ``out_ready``     69, 145 ps   9, 124 ps
 ==================================  ===========  ===========
 
-Against the models of release 1.0 (``make handoff HANDOFF_DESIGN=10_recovered``
-in the same build, which gives the release 1.0 table of commit d32cd54 to
-the picosecond), ``in_ready`` is 2.5 ps later at SS and 1.5 ps at FF, the
+Against release 1.2's models (477 and 292 ps there, in the working build
+and in the clean build of run ``release-3``), ``in_ready`` is 5 ps later at
+SS and 2 ps at FF. The fix does not touch the ``in_ready``
+register, its clock leaf or its output path, so the change comes from the
+extraction around the new wires (not traced further). The rest of the table
+is the same to the picosecond.
+
+Release 1.2's models against those of release 1.0 (``make handoff
+HANDOFF_DESIGN=10_recovered`` in the same build, which gives the release
+1.0 table of commit d32cd54 to the picosecond): ``in_ready`` is 2.5 ps later
+at SS and 1.5 ps at FF, the
 setup at ``in_*`` about 0.7 ps larger in magnitude, and the SS minimum
 period 0.6 ps longer. The rest moved by less than 0.4 ps.
 
