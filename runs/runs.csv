@@ -64,3 +64,4 @@ checks-to-fabric,31fac1f,own checks,,,,,,,,"working build, 13_to_fabric: clock r
 signoff-partial-to-fabric,31fac1f,sign-off (part),,,,,,,,"working build, --only frozen,goals,equiv,rtl,structure,clocks,crossings: frozen 20/20, equiv 6/6, rtl 7/7 (8 of 32343 points on random cycles), structure, clocks, crossings pass; the 5 fix goals pass, lane_cycles_per_block and die_area_um2 not measured by that selection"
 ci-13,736410c+wt,CI,+13.7,,,,0,,,".ci/run in a fresh clone with empty HOME of the working tree at 23:27 (the ci target as committed in 31fac1f, 1.3 files not yet committed): exit 0 after 994 s at a load of about 15; function checks of releases 1.0, 1.1 and 1.3 beside the flow; stages from 10_recovered left to make signoff"
 drc-cover-to-fabric,77cc7ef+wt,sign-off drc,,,,,0,,,"make -j 2 drc-cover-to-fabric THREADS=4 on the working build's 13_to_fabric (to-fabric-2): 4 --only drc runs (seeds 59 86 44 197), all pass, no marker; they cover the 19 windows within 1 um of the fix's 16 nets in either DEF (flow/eco_windows.py); 49 min"
+ci-13b,9f00b7a,CI,+13.7,,,,0,,,".ci/run in a fresh clone of the committed release 1.3 work with empty HOME: exit 0 after 843 s at a load of about 10 to 14 (a clean sign-off build shared the machine); function checks of releases 1.0, 1.1 and 1.3 beside the flow"
