@@ -59,3 +59,18 @@ garcinia_ntt_spares,setup_slack_ns,0.008737
 garcinia_ntt_spares,synth_cells,48792
 garcinia_ntt_spares,timed_endpoints,47338
 garcinia_ntt_spares,wire_length_um,1.38089e+06
+garcinia_ntt_to_fabric,bench_cycles_per_block,64
+garcinia_ntt_to_fabric,bench_lanes,4
+garcinia_ntt_to_fabric,cell_area_um2,9400.44
+garcinia_ntt_to_fabric,core_area_um2,29772.9
+garcinia_ntt_to_fabric,die_area_um2,58273.5
+garcinia_ntt_to_fabric,excepted_endpoints,0
+garcinia_ntt_to_fabric,exceptions,1
+garcinia_ntt_to_fabric,hold_slack_ns,0.006881
+garcinia_ntt_to_fabric,lane_cycles_per_block,256
+garcinia_ntt_to_fabric,period_ns,0.678
+garcinia_ntt_to_fabric,power_mw,187.241
+garcinia_ntt_to_fabric,setup_slack_ns,0.008737
+garcinia_ntt_to_fabric,synth_cells,49366
+garcinia_ntt_to_fabric,timed_endpoints,47346
+garcinia_ntt_to_fabric,wire_length_um,1.38104e+06
