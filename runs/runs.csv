@@ -65,3 +65,9 @@ signoff-partial-to-fabric,31fac1f,sign-off (part),,,,,,,,"working build, --only 
 ci-13,736410c+wt,CI,+13.7,,,,0,,,".ci/run in a fresh clone with empty HOME of the working tree at 23:27 (the ci target as committed in 31fac1f, 1.3 files not yet committed): exit 0 after 994 s at a load of about 15; function checks of releases 1.0, 1.1 and 1.3 beside the flow; stages from 10_recovered left to make signoff"
 drc-cover-to-fabric,77cc7ef+wt,sign-off drc,,,,,0,,,"make -j 2 drc-cover-to-fabric THREADS=4 on the working build's 13_to_fabric (to-fabric-2): 4 --only drc runs (seeds 59 86 44 197), all pass, no marker; they cover the 19 windows within 1 um of the fix's 16 nets in either DEF (flow/eco_windows.py); 49 min"
 ci-13b,9f00b7a,CI,+13.7,,,,0,,,".ci/run in a fresh clone of the committed release 1.3 work with empty HOME: exit 0 after 843 s at a load of about 10 to 14 (a clean sign-off build shared the machine); function checks of releases 1.0, 1.1 and 1.3 beside the flow"
+signoff-17,4482fcb,sign-off,+19.1,0,+7.0,,0,9322.7,65475,"clean build of make signoff THREADS=4 SIGNOFF_JOBS=6 in a clone of 4482fcb: closed layout (9_eco); SIGNOFF PASS 29 passed, lock compared"
+signoff-18,4482fcb,sign-off,+8.9,0,+6.9,,0,9322.7,65475,"release 1.0 (10_recovered) in the same build; SIGNOFF PASS 30 passed, record compared"
+signoff-19,4482fcb,sign-off,+8.9,0,+6.9,,0,9324.3,65495,"release 1.1 (11_error_clear) in the same build; SIGNOFF PASS 31 passed, record compared, faults 4 of 4"
+signoff-20,4482fcb,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.2 (12_spares) in the same build; SIGNOFF PASS 31 passed, record compared; handoff VIEWS PASS"
+signoff-21,533af72,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.3 (13_to_fabric) with --record in the same build, updated to 533af72; SIGNOFF PASS 30 passed; frozen 20 of 20 (2 spare flops excepted), 0 added, 0 removed, 0 resized, 0 moved, 16 nets rerouted; goals 7 of 7; faults 8 of 8; own checks pass; handoff VIEWS PASS; 13_to_fabric.def equals the working build's"
+release-4,b09b1bd,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.3 (13_to_fabric) with --release on the clean build of signoff-17 to -21 at b09b1bd, own --out folder; SIGNOFF PASS 31 passed; record 17 of 17; faults 8 of 8; goals 7 of 7"
