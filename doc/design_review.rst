@@ -371,8 +371,8 @@ has its fix and the check or run that covers it.
 Metal fix for the destination bit (release 1.3)
 -----------------------------------------------
 
-The plan of the metal fix was read by one reviewer against the requirements
-and the project as it stood. Each case below has its fix and the check or
+The plan of the metal fix was read against the requirements and the
+project as it stood. Each case below has its fix and the check or
 run that covers it. The last three rows were found while the fix was built.
 
 .. list-table::
