@@ -63,7 +63,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_SL
+# CLOCK_GATE_EXCEPT names registers that keep their multiplexer, such as a
+# port register whose enable arrives too late for a gate.
+set gate_except {}
+if {[info exists env(CLOCK_GATE_EXCEPT)] && $env(CLOCK_GATE_EXCEPT) ne ""} {
+  set gate_except [list -except $env(CLOCK_GATE_EXCEPT)]
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_SL {*}$gate_except
 
 # Sources
 set sources {}
@@ -76,13 +82,22 @@ close $list_file
 read_rtl -top $top {*}$sources
 
 # Constraints
+# An SDC line that can't run is only a warning, so a missing clock stops here.
 read_sdc -read_dir /opt/signoff $sdc
+if {[catch {get_clocks clk} clocks] || [llength $clocks] == 0} {
+  error "$sdc defines no clock clk"
+}
 
 # The port budgets count from the registers' clock, so the depth of the tree
 # must neither help inputs nor hurt outputs.
 set_clock_latency 0 [get_clocks clk]
 
-synthesize -stages $out/stages
+# SYNTH_EFFORT high spends several times the run time on the critical paths
+set effort {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 write_hints $out/hints
 
 write_netlist -flat -paths $out/$top.v
