@@ -1,6 +1,10 @@
 # Garcinia-NTT: synthesis, layout and checks
 
 include tools/tools.mk
+
+# The 678 ps design's constraints; the 1.6 GHz grade's are constraints/fast_*.sdc
+SDC_678 := $(filter-out constraints/fast_%,$(wildcard constraints/*.sdc))
+
 -include mk/*.mk
 
 PYTHON     ?= python3
@@ -11,7 +15,7 @@ NETLIST    ?= $(SYNTH_DIR)/garcinia_ntt.v
 SDC        ?= constraints/flow.sdc
 VIEWER     ?= openroad
 
-export LAYOUT_DIR THREADS NETLIST SDC
+export LAYOUT_DIR THREADS NETLIST SDC DIE_AREA CORE_AREA
 
 .PHONY: all synth floorplan pdn scan place picture check-floorplan vt-mix early clean FORCE \
 	ci function-checks function-checks-error-clear place-gate eco-gate vt-mix cts route finish eco gds clock-report equivalence signoff \
@@ -37,7 +41,7 @@ endef
 
 # Synthesis
 RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f 2>/dev/null))
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := $(SDC_678)
 
 synth: $(SYNTH_DIR)/garcinia_ntt.v
 
@@ -59,8 +63,8 @@ define run_stage
 	@cat $(LAYOUT_DIR)/reports/$(2).vt.rpt
 endef
 
-$(LAYOUT_DIR)/1_floorplan.key: $(NETLIST) $(SDC_FILES) $(SETUP) flow/floorplan.tcl FORCE
-	$(call update_key,$(THREADS) $(LAYOUT))
+$(LAYOUT_DIR)/1_floorplan.key: $(NETLIST) $(SDC_FILES) $(SDC) $(SETUP) flow/floorplan.tcl FORCE
+	$(call update_key,$(THREADS) $(LAYOUT)$(if $(DIE_AREA), $(DIE_AREA) $(CORE_AREA)))
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.key
 	$(call run_stage,floorplan,1_floorplan)
 

@@ -30,15 +30,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-set core_lx $core_margin
-set core_ly $core_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $core_margin}]
-set die_uy [expr {$core_uy + $core_margin}]
+# DIE_AREA and CORE_AREA (lx ly ux uy in um, as the flow's variables of the
+# same names) fix the outline, so that another netlist takes the same place
+# on the die. Without them the core follows the netlist as above.
+set fixed_outline [expr {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""}]
+if {$fixed_outline} {
+  if {![info exists ::env(CORE_AREA)] || [llength $::env(CORE_AREA)] != 4 || [llength $::env(DIE_AREA)] != 4} {
+    error "DIE_AREA and CORE_AREA need four coordinates each"
+  }
+  lassign $::env(DIE_AREA) die_lx die_ly die_ux die_uy
+  lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+  if {$die_lx != 0 || $die_ly != 0} {
+    error "DIE_AREA must start at 0 0"
+  }
+  set core_width [expr {$core_ux - $core_lx}]
+  set core_height [expr {$core_uy - $core_ly}]
+  set core_area [expr {$core_width * $core_height}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+  set core_lx $core_margin
+  set core_ly $core_margin
+  set core_ux [expr {$core_lx + $core_width}]
+  set core_uy [expr {$core_ly + $core_height}]
+  set die_ux [expr {$core_ux + $core_margin}]
+  set die_uy [expr {$core_uy + $core_margin}]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy] -site asap7sc7p5t
@@ -247,7 +265,8 @@ for {set n 0} {$n < $chains} {incr n} {
 set lines [list Outline \
   [format "  standard cells   %10.1f um2" $cell_area] \
   [format "  macros           %10.1f um2 (%d)" $macro_area [llength $macros]] \
-  [format "  core at %.0f %%    %10.1f um2" [expr {$utilization * 100}] $core_area] \
+  [expr {$fixed_outline ? [format "  core fixed       %10.1f um2" $core_area] \
+    : [format "  core at %.0f %%    %10.1f um2" [expr {$utilization * 100}] $core_area]}] \
   [format "  core             %.3f x %.3f um" $core_width $core_height] \
   [format "  die              %.3f x %.3f um" $die_ux $die_uy] \
   [format "  utilization      %.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] \

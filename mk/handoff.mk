@@ -22,7 +22,7 @@ handoff: check-views
 
 # Keys
 $(HANDOFF_DIR)/views.key: $(HANDOFF_SOURCE).odb flow/views.tcl flow/views_sdc.tcl flow/setup.tcl \
-  $(wildcard constraints/*.sdc) FORCE
+  $(SDC_678) FORCE
 	$(call update_key,$(LAYOUT))
 
 # The GDS is streamed from the DEF that the stage writes beside its

@@ -14,7 +14,7 @@ TF_SYNTH   := $(TF_DIR)/synth
 TF_PATCHES := $(sort $(wildcard eco/to_fabric/*.patch))
 # This file is read before the Makefile sets RTL_FILES and SDC_FILES
 TF_RTL     := $(filter %.sv %.v,$(shell cat rtl/files.f 2>/dev/null))
-TF_SDC     := $(wildcard constraints/*.sdc)
+TF_SDC     := $(SDC_678)
 TF_INPUTS  := $(ECO_INPUTS) $(TF_RTL) $(TF_SDC) $(TF_PATCHES) $(wildcard model/*.py)
 
 .PHONY: to-fabric-src to-fabric-synth to-fabric-bench
