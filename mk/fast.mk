@@ -1,0 +1,85 @@
+# Release 2.0: the 1.6 GHz grade (625 ps at SS) of release 1.3, in the same
+# outline
+#
+# The grade's RTL is release 1.3's patched copy with the patches in
+# grade/fast applied on top, under build/fast/src, synthesized with the
+# grade's constraints (constraints/fast_*.sdc). Its layout runs the same stage
+# scripts as the 678 ps design, in build/fast/layout, with the outline fixed
+# to the 678 ps design's die and core. rtl/, eco/ and the 678 ps databases
+# stay as they are.
+
+PYTHON ?= python3
+
+FAST_DIR      := build/fast
+FAST_SRC      := $(FAST_DIR)/src
+FAST_SYNTH    := $(FAST_DIR)/synth
+FAST_LAYOUT   := $(FAST_DIR)/layout
+FAST_PATCHES  := $(sort $(wildcard grade/fast/*.patch))
+# Release 1.1's and 1.3's patches, named here since mk/to_fabric.mk is read
+# after this file
+FAST_BASE_PATCHES := $(sort $(wildcard eco/error_clear/*.patch)) $(sort $(wildcard eco/to_fabric/*.patch))
+FAST_SDC      := $(wildcard constraints/fast_*.sdc)
+# This file is read before the Makefile sets RTL_FILES and SDC_FILES
+FAST_RTL      := $(filter %.sv %.v,$(shell cat rtl/files.f 2>/dev/null))
+FAST_INPUTS   := design.json rtl/files.f $(FAST_RTL) $(wildcard sim/*.sv) tb/files.f $(wildcard tb/*.sv) \
+	$(SDC_678) $(FAST_SDC) $(wildcard tools/*) $(FAST_BASE_PATCHES) $(FAST_PATCHES) \
+	$(wildcard model/*.py)
+
+# The outline of the 678 ps design (1_floorplan of build/layout, derived
+# there from the netlist at 62%): die and core in um
+FAST_DIE_AREA  := 0 0 274.59 212.22
+FAST_CORE_AREA := 2.16 2.16 272.43 210.06
+
+.PHONY: fast-src fast-synth fast-floorplan fast-place fast-cts fast-trial fast-route fast-eco
+
+fast-src: $(FAST_SRC)/rtl/files.f
+fast-synth: $(FAST_SYNTH)/garcinia_ntt.v
+
+# Patched copy: release 1.1's and 1.3's patches, then the grade's
+$(FAST_DIR)/src.key: $(FAST_INPUTS) FORCE
+	$(call update_key,patch -p1)
+
+$(FAST_SRC)/rtl/files.f: $(FAST_DIR)/src.key
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r rtl tb sim constraints tools model $(FAST_SRC)/
+	for patch in $(FAST_BASE_PATCHES) $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SRC) < $$patch || exit 1; done
+	touch $@
+
+# Synthesis of the copy with the grade's functional constraints. Its key
+# holds what synthesis reads, so a testbench patch leaves it alone.
+FAST_SYNTH_INPUTS := rtl/files.f $(FAST_RTL) $(SDC_678) $(FAST_SDC) $(wildcard tools/*) \
+	$(filter %/rtl.patch,$(FAST_BASE_PATCHES) $(FAST_PATCHES))
+
+# The output register holds its word through a multiplexer on the free clock
+# (out_ready arrives too late for a gate's enable), and the multipliers'
+# stages, the trial's worst class, get synthesis's longer effort.
+FAST_CLOCK_GATE_EXCEPT := u_emitter.out_data*
+FAST_SYNTH_EFFORT      := high
+
+$(FAST_SYNTH)/synth.key: $(FAST_SYNTH_INPUTS) FORCE
+	$(call update_key,$(SYNTHESIZE) $(FAST_CLOCK_GATE_EXCEPT) $(FAST_SYNTH_EFFORT))
+
+$(FAST_SYNTH)/garcinia_ntt.v: $(FAST_SYNTH)/synth.key | $(FAST_SRC)/rtl/files.f
+	mkdir -p $(FAST_SYNTH)
+	cd $(FAST_SRC) && CLOCK_GATE_EXCEPT="$(FAST_CLOCK_GATE_EXCEPT)" SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) $(SYNTHESIZE) $(CURDIR)/$(FAST_SYNTH) constraints/fast_func.sdc > $(CURDIR)/$(FAST_SYNTH)/synth.log 2>&1 \
+	  || { tail -n 20 $(CURDIR)/$(FAST_SYNTH)/synth.log; exit 1; }
+
+# Layout: the 678 ps stages in a make of their own, on the grade's netlist,
+# constraints and build folder, with the outline fixed
+FAST_LAYOUT_VARS = LAYOUT_DIR=$(FAST_LAYOUT) NETLIST=$(FAST_SYNTH)/garcinia_ntt.v SDC=constraints/fast_flow.sdc \
+	DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)"
+
+fast-floorplan fast-place fast-cts fast-route fast-eco: fast-%: $(FAST_SYNTH)/garcinia_ntt.v
+	$(MAKE) --no-print-directory $(FAST_LAYOUT_VARS) $*
+
+# Trial timing of the placed and clock-tree database with propagated clocks:
+# every failing endpoint at SS, sorted into the classes of flow/path_classes.py
+FAST_TRIAL_STAGE ?= 5_cts
+
+fast-trial: fast-cts
+	@mkdir -p $(FAST_LAYOUT)/reports $(FAST_LAYOUT)/logs
+	LAYOUT_DIR=$(FAST_LAYOUT) TRIAL_STAGE=$(FAST_TRIAL_STAGE) SDC=constraints/fast_func.sdc \
+	  PYTHON=$(PYTHON) $(LAYOUT) flow/trial_paths.tcl > $(FAST_LAYOUT)/logs/trial_$(FAST_TRIAL_STAGE).log 2>&1 \
+	  || { tail -n 20 $(FAST_LAYOUT)/logs/trial_$(FAST_TRIAL_STAGE).log; exit 1; }
+	cat $(FAST_LAYOUT)/reports/trial_$(FAST_TRIAL_STAGE).rpt $(FAST_LAYOUT)/reports/trial_$(FAST_TRIAL_STAGE)_classes.rpt
