@@ -71,3 +71,9 @@ signoff-19,4482fcb,sign-off,+8.9,0,+6.9,,0,9324.3,65495,"release 1.1 (11_error_c
 signoff-20,4482fcb,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.2 (12_spares) in the same build; SIGNOFF PASS 31 passed, record compared; handoff VIEWS PASS"
 signoff-21,533af72,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.3 (13_to_fabric) with --record in the same build, updated to 533af72; SIGNOFF PASS 30 passed; frozen 20 of 20 (2 spare flops excepted), 0 added, 0 removed, 0 resized, 0 moved, 16 nets rerouted; goals 7 of 7; faults 8 of 8; own checks pass; handoff VIEWS PASS; 13_to_fabric.def equals the working build's"
 release-4,b09b1bd,sign-off,+8.7,0,+6.9,,0,9400.4,66272,"release 1.3 (13_to_fabric) with --release on the clean build of signoff-17 to -21 at b09b1bd, own --out folder; SIGNOFF PASS 31 passed; record 17 of 17; faults 8 of 8; goals 7 of 7"
+floorplan-settings-1,56fce5e+wt,9_eco,+8.7,0,+6.9,,0,9400.4,66272,"678 ps flow from the floorplan with DIE_AREA and CORE_AREA unset, after the floorplan script gained them: 1_floorplan to 9_eco DEFs and netlists equal release-4's byte for byte (sha256 of every DEF and netlist in build/layout); 10_recovered to 13_to_fabric keep their content keys; figures are release-4's"
+trial-1,f14e782,clock tree,-33.8,-3428.1,+1.2,,,8675.3,64605,"release 1.3's RTL at 625 ps on the fixed outline; 400 failing endpoints at SS: lane 366 (-33.8), twiddle multiply 25 (-15.9), bank read to crossbar 4 (-5.0), out_ready 2 (-15.7), bank read to emitter 2 (-1.4), control 1 (-1.9)"
+trial-2,d0752ad+wt,clock tree,+6.7,0,+5.5,,,8727.9,64722,"grade RTL, synthesis at the longer effort, output register kept off clock gating; no failing endpoint; synthesized 7268.1 um2 (62.2%)"
+trial-3,d0752ad+wt,clock tree,+9.4,0,+6.2,,,,,"grade RTL with synthesis at its default effort: no failing endpoint, multiplier stages 15 to 22 ps of slack against 35 to 46 with the longer effort; synthesized 7317.5 um2 (62.3%)"
+fast-bench-1,d0752ad,bench,,,,,,,,"signoff --only lock,design,bench on the grade's configuration: PASS, locked bench 15 of 15, 64 cycles a block, 4 lanes"
+fast-function-1,d0752ad+wt,mutants,,,,,,,,"signoff --only lock,design,bench,coverage,mutants on the grade: lines 519 of 519, branches 210 of 210, mutants 30 of 30 and 20 of 20"
