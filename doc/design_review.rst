@@ -447,3 +447,69 @@ run that covers it. The last three rows were found while the fix was built.
        the names of their registers from the fix map; cells and nets are
        unchanged.
      - ``make equivalence-to-fabric`` (``flow/fix_names.py``) EQUIVALENT
+
+The 1.6 GHz grade (release 2.0)
+-------------------------------
+
+The plan of the grade was read against the requirements and the project as
+it stood. Each case below has its fix and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The floorplan stage derives the outline from the netlist's cell
+       area, so any larger netlist gets a larger die (10 um2 more adds a
+       row, 58,359 um2), failing the outline goal and the drop-in check.
+     - high
+     - The die and core boxes are settings of the floorplan stage
+       (``DIE_AREA``, ``CORE_AREA``), set for the grade to the 678 ps
+       design's; unset, the stage derives them as before.
+     - The 678 ps flow rebuilt with the settings unset, equal to release-4
+       byte for byte up to ``9_eco`` (run floorplan-settings-1); sign-off's
+       frozen check of the grade against ``13_to_fabric`` (outline, ports,
+       pins, pin order, M8 and M9)
+   * - A register at every bank's output (about 1,200 um2) overruns the
+       cell budget of the fixed outline (about 8,250 um2 synthesized at 64%
+       against 7,121 um2 for release 1.3).
+     - high
+     - One register after each side's eight-bank mux, in the crossbar and
+       in the emitter (768 flops); the grade synthesizes to 7,268 um2
+       (62.2%).
+     - The specification's cell budget; the floorplan check's utilization
+       window on the grade
+   * - ``out_ready`` ends on clock-gate enables checked at early gate
+       clocks, so its budget is about 200 to 270 ps, not 335 ps, and
+       release 1.3's timing model is already 10.5 ps short at 625 ps.
+     - high
+     - No gate enable depends on ``out_ready``: skid entries are written on
+       arrival and claimed only when pushed, and the output data register
+       runs on the free clock with a hold mux, kept off synthesis's clock
+       gating.
+     - The trial timed with propagated clocks (-15.7 ps at a skid gate
+       before, +8.4 ps at the output register after); the port paths in
+       sign-off's slack check
+   * - A stage on the fill or drain request between the requester's grant
+       and the bank's take loses about one beat in eight, since both
+       decisions are computed from the same requests in the same cycle.
+     - high
+     - No stage is put there; a request path that failed would be issued a
+       cycle earlier as a whole. RTL assertions hold each grant equal to the
+       OR of its banks' takes.
+     - The assertions ``requester_fill_taken`` and ``requester_drain_taken``
+       in every bench run of the grade
+   * - With a loop of 12, four idle cycles at a single-block rank boundary
+       overflow the 2-bit ``rank_gap``, so the constant truncates to 0 and
+       rows are read before their write-back; the colliding start gaps
+       move to 2 and 3.
+     - high
+     - ``rank_gap`` and ``SINGLE_BLOCK_GAP`` widen to 3 bits, the single
+       block gap is 4 and the wait after a late close 12, so a late start
+       comes 13 cycles after the last read.
+     - The schedule model at a loop of 12, the bank's loop and
+       read-after-write-back assertions, and the locked bench's
+       single-block runs on the grade

@@ -655,3 +655,160 @@ because it is held at 0 in functional mode and has half of the 5 ns shift
 period. Four functional cycles leave 2,712 - 340 = 2,372 ps after its
 budget, which is less than the 2,500 ps that shift mode allows, so the flow's
 bound is the tighter one and sign-off times shift mode itself.
+
+The 1.6 GHz grade
+-----------------
+
+Release 2.0 is the same block with release 1.3's function at 625 ps
+(1.6 GHz at SS, 0.63 V, 100 C), in release 1.3's place on the die. The
+outline, macro places, pins and their order, and the power grid on M8 and
+M9 with its feed points are those of the 678 ps design. The standard cells,
+the clock tree and the wiring up to M7 are the grade's own. Every target of
+this specification holds for the grade, with the functional period, the
+cell count limit (110,000) and the outline limit as the grade's own limits
+give them. The grade's RTL is release 1.3's patched copy with the patch in
+``grade/fast``, and its constraints are the 678 ps modes at 625 ps
+(``constraints/fast_*.sdc``).
+
+We took release 1.3's RTL through placement and the clock tree at 625 ps
+first, and sorted every failing endpoint by path class. Each change below
+answers one of those classes. The trial's table and paths are in the run
+record of the trial.
+
+=============================================  ===========  =================================
+Class at the clock tree (release 1.3's RTL)    Worst, ps    Change in the grade
+=============================================  ===========  =================================
+lane product, reduction and correction (366)   -33.8        halving moved, synthesis effort
+twiddle combining multiply (25)                -15.9        synthesis effort
+bank read into the crossbar (4)                -5.0         side registers, loop of 12
+bank read into the emitter (2)                 -1.4         side registers, same latency
+out_ready to the emitter's enables (2)         -15.7        no gate enable on out_ready
+=============================================  ===========  =================================
+
+Outline and cell budget
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The floorplan stage takes the die and core as settings for the grade
+(``DIE_AREA`` 0 0 274.59 212.22, ``CORE_AREA`` 2.16 2.16 272.43 210.06),
+because a netlist only 10 um2 larger than release 1.3's would add a row. The
+core holds 56,189.1 um2, of which the macros take 27,706.6 um2. Starting
+utilization must stay within 60 to 64%, so the synthesized cells may take
+6,006.9 to 8,254.4 um2.
+
+==========================================  ============  ==============
+Netlist                                     Cells, um2    Utilization
+==========================================  ============  ==============
+release 1.3, 678 ps                         7,120.5       62.0%
+release 1.3's RTL at 625 ps (trial)         7,131.7       62.0%
+the grade                                   7,268.1       62.2%
+==========================================  ============  ==============
+
+The grade adds 785 registers: 512 side registers in the crossbar, 256 in
+the emitter's split first stage, and 17 for the halving flag, the wider rank
+gap and the side stage's control. A register at every bank's output
+(16 x 256 flops, about 1,200 um2 with their gates) would not fit.
+
+Loop pipeline of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A register after each side's eight-bank mux gives the SRAM read and the mux
+a cycle of their own, and the wire across the twiddle tables to the operand
+registers the next. That uses the loop's one free cycle. Edges are counted
+as in the loop pipeline of the 678 ps design.
+
+=======  =====================================================================
+Edge     Event
+=======  =====================================================================
+0        bank samples the upper word's address
+1        upper word in the side registers, bank samples the lower word's
+         address
+2        upper word in the operand registers, lower word in the side
+         registers
+3        lower word in the operand registers
+4        sum and difference of columns 0 to 3 registered
+5        the same for columns 4 to 7
+5..10    product (3 stages), reduction (2) and correction (1) of columns 0
+         to 3, one edge later for columns 4 to 7
+11       upper word complete in the assembly register
+12       bank samples the upper word's write
+13       bank samples the lower word's write, 12 edges after its read
+=======  =====================================================================
+
+The sequencer issues reads six cycles after its walk instead of seven, so
+the twiddle still reaches the lanes one cycle after the operands, and
+write-backs follow the reads by 12 cycles. The bank's loop assertion checks
+12.
+
+Rank and buffer boundaries of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With a loop of 12 a single-block buffer needs 4 idle cycles at each rank
+boundary (L - 8), and the colliding start gaps move from 1 and 2 to 2 and 3.
+The rank gap counter widens from 2 to 3 bits, since a constant of 4 would
+truncate to 0 and read rows before their write-back, and a buffer that is
+not closed in time starts 13 idle cycles after the last read of the one
+before, past its last write-back. The schedule model checks both loops over
+every gap from 0 to 16 and every pair of consecutive buffers with B from 1
+to 32 (``make schedule``).
+
+=========================================  =============  =============
+Schedule model                             loop of 11     loop of 12
+=========================================  =============  =============
+idle cycles at a rank boundary, B = 1      3              4
+clean start gaps                           0, 3 to 16     0, 1, 4 to 16
+colliding start gaps (all 1,024 pairs)     1, 2           2, 3
+start gap when not closed in time          12             13
+=========================================  =============  =============
+
+Throughput of the grade
+^^^^^^^^^^^^^^^^^^^^^^^
+
+=========================  ===============  ===============  ===============
+Cycles per 16 x 8 block    678 ps, 1 beat   625 ps, 1 beat   625 ps, 1 beat
+                           a cycle          a cycle          in 2 cycles
+=========================  ===============  ===============  ===============
+B = 32, one group of 256   64.0             64.0             66.0
+B = 32, 32 groups of 8     64.0             64.0             66.5
+B = 1, one group of 8      73.0             76.0             82.9
+=========================  ===============  ===============  ===============
+
+A block still takes 64 cycles in steady state, so the grade moves 8.5%
+more blocks a second than the 678 ps design. A single-block buffer takes 3
+cycles more, one at each of its three rank boundaries.
+
+Halving in the inverse transform
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lane's first stage no longer halves. The sum is halved on its first
+step down the delay line, and the difference is halved by the twiddle: for
+an inverse buffer the twiddle unit broadcasts w/2 mod p instead of w, and
+the Montgomery product of the difference with it equals the product of the
+halved difference with w. Both results are the same canonical values as
+before. The inverse flag follows each exponent through the table reads and
+the multiply, nine cycles from the exponent to the product.
+
+Output register and out_ready
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At 625 ps a gate's enable has about 200 to 270 ps after out_ready, not the
+335 ps that the port budget leaves, because the gate's clock pin sees the
+clock before the registers' mean arrival from which the budget counts. In
+the trial the skid gates' enables missed by 15.7 ps. In the grade no gate
+enable depends on out_ready. A skid entry's gate opens whenever a beat
+arrives and the entry is the free one at the write pointer, and the beat
+counts as pushed only if it can't go straight to the output register. The
+output data register runs on the free clock and holds its word through a
+multiplexer, and synthesis is told not to turn that multiplexer into a
+gate. The path then ends at the data pins of the output register, with
+625 - 20 - 270 ps less the flop's setup for the buffer tree and the mux.
+
+Grants and takes
+^^^^^^^^^^^^^^^^
+
+The ingress computes its fill grant, and each bank its fill take, from the
+same compute and drain requests in the same cycle, and the emitter's drain
+grant and the banks' drain takes likewise. A register on a request between
+them would let a bank refuse a beat that its requester counts as written.
+The grade adds no stage there, and two assertions at the top hold the fill
+grant equal to the OR of the sixteen fill takes and the drain grant equal to
+the OR of the drain takes.

@@ -9,8 +9,9 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_checkpoint 11_error_clear
-read_spef $results/11_error_clear.spef
+set base [expr {[info exists ::env(SPARE_BASE)] ? $::env(SPARE_BASE) : "11_error_clear"}]
+load_checkpoint $base
+read_spef $results/$base.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -30,7 +30,7 @@ FAST_INPUTS   := design.json rtl/files.f $(FAST_RTL) $(wildcard sim/*.sv) tb/fil
 FAST_DIE_AREA  := 0 0 274.59 212.22
 FAST_CORE_AREA := 2.16 2.16 272.43 210.06
 
-.PHONY: fast-src fast-synth fast-floorplan fast-place fast-cts fast-trial fast-route fast-eco
+.PHONY: fast-src fast-synth fast-trial
 
 fast-src: $(FAST_SRC)/rtl/files.f
 fast-synth: $(FAST_SYNTH)/garcinia_ntt.v
@@ -67,10 +67,15 @@ $(FAST_SYNTH)/garcinia_ntt.v: $(FAST_SYNTH)/synth.key | $(FAST_SRC)/rtl/files.f
 
 # Layout: the 678 ps stages in a make of their own, on the grade's netlist,
 # constraints and build folder, with the outline fixed
+# Spares are placed on the Vt-recovered database, since the grade has no
+# error clear stage.
 FAST_LAYOUT_VARS = LAYOUT_DIR=$(FAST_LAYOUT) NETLIST=$(FAST_SYNTH)/garcinia_ntt.v SDC=constraints/fast_flow.sdc \
-	DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)"
+	DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)" SPARE_BASE=10_recovered SPARE_DIR=$(FAST_DIR)/spares
 
-fast-floorplan fast-place fast-cts fast-route fast-eco: fast-%: $(FAST_SYNTH)/garcinia_ntt.v
+FAST_STAGES := floorplan place cts route eco gds recover recovered-gds spares spares-gds
+.PHONY: $(addprefix fast-,$(FAST_STAGES))
+
+$(addprefix fast-,$(FAST_STAGES)): fast-%: $(FAST_SYNTH)/garcinia_ntt.v
 	$(MAKE) --no-print-directory $(FAST_LAYOUT_VARS) $*
 
 # Trial timing of the placed and clock-tree database with propagated clocks:
@@ -83,3 +88,14 @@ fast-trial: fast-cts
 	  PYTHON=$(PYTHON) $(LAYOUT) flow/trial_paths.tcl > $(FAST_LAYOUT)/logs/trial_$(FAST_TRIAL_STAGE).log 2>&1 \
 	  || { tail -n 20 $(FAST_LAYOUT)/logs/trial_$(FAST_TRIAL_STAGE).log; exit 1; }
 	cat $(FAST_LAYOUT)/reports/trial_$(FAST_TRIAL_STAGE).rpt $(FAST_LAYOUT)/reports/trial_$(FAST_TRIAL_STAGE)_classes.rpt
+
+# Early sign-off on the grade's placed DEF, and the function checks of its
+# configuration. Coverage joins them once the grade's RTL is frozen.
+FAST_CONFIG ?= signoff/garcinia_ntt_fast.toml
+
+.PHONY: fast-early function-checks-fast
+fast-early: fast-place
+	signoff run $(FAST_CONFIG) --early $(FAST_LAYOUT)/4_place.def --out build/signoff/fast-early
+
+function-checks-fast: fast-src
+	signoff run $(FAST_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-fast

@@ -17,7 +17,7 @@ $(RECOVERY_INPUTS): $(LAYOUT_DIR)/9_eco.odb ;
 
 # Keyed on the content of the ECO's DEF and SPEF rather than on its key, so
 # that a copy of the ECO's files in another folder is taken as it is.
-$(LAYOUT_DIR)/10_recovered.key: $(RECOVERY_INPUTS) $(SDC_678) flow/setup.tcl flow/vt_recovery.tcl \
+$(LAYOUT_DIR)/10_recovered.key: $(RECOVERY_INPUTS) $(SDC_678) $(SDC) flow/setup.tcl flow/vt_recovery.tcl \
 		flow/check_flavours.py FORCE
 	$(call update_key,$(THREADS) $(LAYOUT))
 

@@ -9,7 +9,10 @@
 PYTHON     ?= python3
 LAYOUT_DIR ?= build/layout
 
-SPARE_DIR  := build/eco/spares
+SPARE_DIR  ?= build/eco/spares
+# The routed stage that takes the spares (the grade has no error clear stage)
+SPARE_BASE ?= 11_error_clear
+export SPARE_BASE
 SPARE_PLAN := eco/spares/plan.json
 SPARE_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef)
@@ -22,23 +25,23 @@ spares: $(LAYOUT_DIR)/12_spares.odb
 spares-gds: $(LAYOUT_DIR)/spares.gds
 
 # Slack of the listed registers, which the plan reports beside its budget
-$(SPARE_DIR)/slack.key: $(LAYOUT_DIR)/11_error_clear.def $(LAYOUT_DIR)/11_error_clear.spef $(SDC_FILES) \
+$(SPARE_DIR)/slack.key: $(LAYOUT_DIR)/$(SPARE_BASE).def $(LAYOUT_DIR)/$(SPARE_BASE).spef $(SDC_FILES) \
 		flow/setup.tcl flow/spare_slack.tcl FORCE
 	$(call update_key,$(THREADS) $(LAYOUT))
 
 $(SPARE_DIR)/slack.txt: $(SPARE_DIR)/slack.key
 	@mkdir -p $(SPARE_DIR)
-	SLACK_DESIGN=11_error_clear SLACK_LIST=$@.new $(LAYOUT) flow/spare_slack.tcl > $(SPARE_DIR)/slack.log 2>&1 \
+	SLACK_DESIGN=$(SPARE_BASE) SLACK_LIST=$@.new $(LAYOUT) flow/spare_slack.tcl > $(SPARE_DIR)/slack.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/slack.log; exit 1; }
 	mv $@.new $@
 
 # Plan
-$(SPARE_DIR)/plan.key: $(LAYOUT_DIR)/11_error_clear.v $(LAYOUT_DIR)/11_error_clear.def $(SPARE_DIR)/slack.txt \
+$(SPARE_DIR)/plan.key: $(LAYOUT_DIR)/$(SPARE_BASE).v $(LAYOUT_DIR)/$(SPARE_BASE).def $(SPARE_DIR)/slack.txt \
 		$(SPARE_PLAN) flow/spare_plan.py tests/netlist/netlist.py FORCE
 	$(call update_key,$(PYTHON))
 
 $(SPARE_DIR)/spares.tcl $(SPARE_DIR)/spare_map.csv &: $(SPARE_DIR)/plan.key
-	$(PYTHON) -B flow/spare_plan.py $(LAYOUT_DIR)/11_error_clear.v $(LAYOUT_DIR)/11_error_clear.def \
+	$(PYTHON) -B flow/spare_plan.py $(LAYOUT_DIR)/$(SPARE_BASE).v $(LAYOUT_DIR)/$(SPARE_BASE).def \
 	  --plan $(SPARE_PLAN) --lef $(SPARE_LEFS) --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  --slack $(SPARE_DIR)/slack.txt --tcl $(SPARE_DIR)/spares.tcl.new --map $(SPARE_DIR)/spare_map.csv.new \
 	  > $(SPARE_DIR)/plan.rpt
@@ -47,7 +50,7 @@ $(SPARE_DIR)/spares.tcl $(SPARE_DIR)/spare_map.csv &: $(SPARE_DIR)/plan.key
 	cat $(SPARE_DIR)/plan.rpt
 
 # Stage
-$(LAYOUT_DIR)/12_spares.key: $(LAYOUT_DIR)/11_error_clear.def $(LAYOUT_DIR)/11_error_clear.spef $(SPARE_DIR)/spares.tcl \
+$(LAYOUT_DIR)/12_spares.key: $(LAYOUT_DIR)/$(SPARE_BASE).def $(LAYOUT_DIR)/$(SPARE_BASE).spef $(SPARE_DIR)/spares.tcl \
 		$(SDC_FILES) flow/setup.tcl flow/eco_spares.tcl flow/spare_route.tcl flow/splice_nets.py \
 		flow/spare_finish.tcl FORCE
 	$(call update_key,$(THREADS) $(LAYOUT))
@@ -65,7 +68,7 @@ $(LAYOUT_DIR)/12_spares.odb: $(LAYOUT_DIR)/12_spares.key
 	  $(LAYOUT_DIR)/12_spares_spliced.def --prefix spare_
 	$(call run_stage,spare_finish,12_spares)
 	@cat $(LAYOUT_DIR)/reports/12_spares.rpt
-	$(PYTHON) -B flow/eco_windows.py $(LAYOUT_DIR)/11_error_clear.def $(LAYOUT_DIR)/12_spares.def \
+	$(PYTHON) -B flow/eco_windows.py $(LAYOUT_DIR)/$(SPARE_BASE).def $(LAYOUT_DIR)/12_spares.def \
 	  --nets $(SPARE_DIR)/rewired.txt --windows $(SPARE_DIR)/changed.txt
 	@grep -v '^#' $(SPARE_DIR)/rewired.txt | grep -v '^spare_g[0-9]*_tie$$' \
 	  && { echo "nets other than the tie nets were rewired"; rm -f $@; exit 1; } || true

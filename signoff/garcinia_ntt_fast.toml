@@ -4,14 +4,18 @@ include = "signoff/garcinia_ntt_fast.limits.toml"
 design = "grade/fast/design.json"
 patience = 3
 
+# The grade's final stage is 12_spares (spares on the Vt-recovered layout);
+# -D final=9_eco and -D gds=final judge an earlier one.
 [vars]
 layout_dir = "build/fast/layout"
 base_dir = "build/layout"
+final = "12_spares"
+gds = "spares"
 
 [files]
 synth = "build/fast/synth/garcinia_ntt.v"
-def = "$layout_dir/9_eco.def"
-gds = "$layout_dir/final.gds"
+def = "$layout_dir/$final.def"
+gds = "$layout_dir/$gds.gds"
 
 # The grade takes release 1.3's place on the die: the same outline, ports,
 # pin shapes and order, and the same power grid on M8 and M9 with its feed
