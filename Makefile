@@ -124,13 +124,17 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.key | $(LAYOUT_DIR)/9_eco.odb
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 # Own clock measurement, every corner, fails on insertion > 380 ps or skew > 60 ps
+# The logs and reports go under CLOCK_OUT, the layout folder unless it is given.
 CLOCK_DESIGN ?= 9_eco
+CLOCK_SDC    ?= constraints/func.sdc
+CLOCK_OUT    ?= $(LAYOUT_DIR)
 
+clock-report: export CLOCK_OUT := $(CLOCK_OUT)
 clock-report: $(LAYOUT_DIR)/$(CLOCK_DESIGN).odb
 	@status=0; for corner in slow fast typical; do \
-	  CORNER=$$corner CLOCK_DESIGN=$(CLOCK_DESIGN) SDC=constraints/func.sdc $(LAYOUT) flow/clock_report.tcl \
-	    > $(LAYOUT_DIR)/logs/clock_$(CLOCK_DESIGN)_$$corner.log 2>&1 || status=1; \
-	  sed -n '1,8p' $(LAYOUT_DIR)/reports/clock_$(CLOCK_DESIGN)_$$corner.rpt; \
+	  CORNER=$$corner CLOCK_DESIGN=$(CLOCK_DESIGN) SDC=$(CLOCK_SDC) $(LAYOUT) flow/clock_report.tcl \
+	    > $(CLOCK_OUT)/logs/clock_$(CLOCK_DESIGN)_$$corner.log 2>&1 || status=1; \
+	  sed -n '1,8p' $(CLOCK_OUT)/reports/clock_$(CLOCK_DESIGN)_$$corner.rpt; \
 	done; exit $$status
 
 cts: $(LAYOUT_DIR)/5_cts.odb
@@ -201,18 +205,24 @@ recover-gate: $(LAYOUT_DIR)/10_recovered.odb
 	$(PYTHON) flow/slack_gate.py recover $(LAYOUT_DIR)/reports/10_recovered.rpt
 
 # The function checks run one after another in a make of their own, beside
-# the flow, which takes about as long. Four layout threads leave cores for
-# them. Their output follows the flow's once both have ended.
+# the two flows, the 678 ps design's and the 1.6 GHz grade's, each at four
+# layout threads. The grade's flow runs through the timing ECO as well, with
+# its equivalence, early sign-off and floorplan and scan check. The output of
+# the grade and of the checks follows the 678 ps flow's once all have ended.
 ci: THREADS = 4
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory function-checks function-checks-error-clear function-checks-to-fabric \
-	  > build/ci-function-checks.log 2>&1 & checks=$$!; \
+	  function-checks-fast > build/ci-function-checks.log 2>&1 & checks=$$!; \
+	{ $(MAKE) --no-print-directory fast-place && \
+	  $(MAKE) --no-print-directory -j 2 -O fast-eco ci-fast-placed && \
+	  $(MAKE) --no-print-directory fast-equivalence FAST_FINAL=9_eco; } > build/ci-fast.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory -j 3 -O model schedule unit place check-floorplan place-gate early \
 	  route eco eco-gate equivalence; flow_status=$$?; \
+	wait $$fast; fast_status=$$?; \
 	wait $$checks; check_status=$$?; \
-	cat build/ci-function-checks.log; \
-	test $$flow_status -eq 0 && test $$check_status -eq 0
+	cat build/ci-fast.log build/ci-function-checks.log; \
+	test $$flow_status -eq 0 && test $$fast_status -eq 0 && test $$check_status -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/signoff

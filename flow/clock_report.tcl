@@ -3,7 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set results $::env(LAYOUT_DIR)
-set reports $results/reports
+set reports [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : $results}]/reports
 file mkdir $reports
 set design [expr {[info exists ::env(CLOCK_DESIGN)] ? $::env(CLOCK_DESIGN) : "8_final"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]

@@ -92,7 +92,8 @@ read_spef $out/${name}_$suffix.spef
 # The constraints are read once the parasitics are in, because the port
 # budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc constraints/views.sdc
+set sdc_prefix [expr {[info exists ::env(VIEW_SDC_PREFIX)] ? $::env(VIEW_SDC_PREFIX) : ""}]
+read_sdc constraints/${sdc_prefix}views.sdc
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${name}_$suffix -cell_name $name $out/${name}_$suffix.lib

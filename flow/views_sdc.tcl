@@ -12,7 +12,8 @@ read_spef $out/garcinia_ntt_ss.spef
 # arrival at both corners. That pin is found here, with the tree and its
 # parasitics in, and written as a plain -reference_pin.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+set sdc_prefix [expr {[info exists ::env(VIEW_SDC_PREFIX)] ? $::env(VIEW_SDC_PREFIX) : ""}]
+read_sdc constraints/$sdc_prefix$mode.sdc
 write_sdc -digits 3 $out/garcinia_ntt_$mode.sdc.raw
 
 # The driving cell is written with the SS library's name, which a session

@@ -324,6 +324,10 @@ def main():
     parser.add_argument("--release-1-0", help="DEF of release 1.0, for --spares")
     parser.add_argument("--flow-1-0", help="stage report of release 1.0 (default: reports/ beside its DEF)")
     parser.add_argument("--signoff-1-0", default=SIGNOFF_1_0, help="sign-off report.json of release 1.0")
+    parser.add_argument("--reference", help="DEF of another layout, reported beside the two and held to no target "
+                                            "(recovery report only)")
+    parser.add_argument("--flow-reference", help="stage report of --reference (default: reports/ beside its DEF)")
+    parser.add_argument("--signoff-reference", help="sign-off report.json of --reference")
     arguments = parser.parse_args()
 
     layouts = [
@@ -341,14 +345,26 @@ def main():
         parser.error("--release-1-0 and --flow-1-0 go with --spares only")
     if arguments.fix_map and not arguments.fix:
         parser.error("--fix-map goes with --fix only")
+    if arguments.reference:
+        if arguments.eco or arguments.spares or arguments.fix:
+            parser.error("--reference goes with the recovery report only")
+        flow = arguments.flow_reference or os.path.join(
+            os.path.dirname(arguments.reference), "reports",
+            os.path.splitext(os.path.basename(arguments.reference))[0] + ".rpt")
+        layouts.insert(0, (arguments.reference, flow, arguments.signoff_reference))
+    elif arguments.flow_reference or arguments.signoff_reference:
+        parser.error("--flow-reference and --signoff-reference go with --reference only")
 
     try:
         slack = []
-        for def_path, flow, signoff in layouts:
+        for index, (def_path, flow, signoff) in enumerate(layouts):
             figures, reason = signoff_slack(signoff, def_path)
             if figures is not None:
                 slack.append((figures, f"sign-off, {signoff}"))
             elif arguments.fix:
+                slack.append((flow_slack(flow, others=True), f"flow, {flow} ({reason})"))
+            elif arguments.reference and index == 0:
+                # The reference may be a metal fix, whose stage report holds lines of its own
                 slack.append((flow_slack(flow, others=True), f"flow, {flow} ({reason})"))
             elif arguments.spares:
                 slack.append((flow_slack(flow), f"flow, {flow} ({reason})"))
@@ -412,6 +428,16 @@ def main():
             "Standard cells by threshold flavour. Taps and fill are left out, and the",
             f"clock tree ({trees} cells) is counted in the first table. The",
             f"{sum(after['spares'].values())} spare cells of {names[-1]} are counted with the others.",
+            "",
+        ]
+    elif arguments.reference:
+        lines += [
+            f"Written by flow/vt_report.py from {arguments.before_def} and {arguments.after_def},",
+            f"with {arguments.reference} beside them for comparison.",
+            "",
+            "Standard cells by threshold flavour. Taps and fill are left out, and the",
+            f"clock tree ({before['tree']} cells before, {after['tree']} after, {summaries[0]['tree']} in {names[0]})",
+            f"is counted in the first table. {names[0]} is held to no target here.",
             "",
         ]
     else:
@@ -507,8 +533,8 @@ def main():
                 and abs(standard[1] - standard[0]) < 1e-9)
         targets.append(("shares and leakage those of %s" % names[0], "same" if same else "differ", same))
     if not arguments.eco and not arguments.spares and not arguments.fix:
-        targets.append(("standard-cell TT leakage below before", "%.4f against %.4f mW" % (standard[1], standard[0]),
-                        standard[1] < standard[0]))
+        targets.append(("standard-cell TT leakage below before", "%.4f against %.4f mW" % (standard[-1], standard[-2]),
+                        standard[-1] < standard[-2]))
     targets += [(f"{name} slack at least 0", "%+.1f ps" % slack[-1][0][name], slack[-1][0][name] >= 0)
                 for name, _, _ in CHECKS]
     rows = [[target, value, "met" if met else "MISSED"] for target, value, met in targets]

@@ -70,7 +70,8 @@ $(FAST_SYNTH)/garcinia_ntt.v: $(FAST_SYNTH)/synth.key | $(FAST_SRC)/rtl/files.f
 # Spares are placed on the Vt-recovered database, since the grade has no
 # error clear stage.
 FAST_LAYOUT_VARS = LAYOUT_DIR=$(FAST_LAYOUT) NETLIST=$(FAST_SYNTH)/garcinia_ntt.v SDC=constraints/fast_flow.sdc \
-	DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)" SPARE_BASE=10_recovered SPARE_DIR=$(FAST_DIR)/spares
+	DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)" SPARE_BASE=10_recovered SPARE_DIR=$(FAST_DIR)/spares \
+	SPARE_PLAN=grade/fast/spare_plan.json
 
 FAST_STAGES := floorplan place cts route eco gds recover recovered-gds spares spares-gds
 .PHONY: $(addprefix fast-,$(FAST_STAGES))
@@ -99,3 +100,10 @@ fast-early: fast-place
 
 function-checks-fast: fast-src
 	signoff run $(FAST_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-fast
+
+# CI's checks of the grade's placed database, which read its files only, so
+# that they can run beside the stages that follow
+.PHONY: ci-fast-placed
+ci-fast-placed:
+	$(PYTHON) flow/check_floorplan.py $(FAST_LAYOUT)/1_floorplan.def $(FAST_LAYOUT)/4_place.def
+	signoff run $(FAST_CONFIG) --early $(FAST_LAYOUT)/4_place.def --out build/signoff/fast-early

@@ -9,6 +9,11 @@ LAYOUT_DIR ?= build/layout
 HANDOFF_DESIGN ?= 13_to_fabric
 HANDOFF_DIR    ?= build/handoff
 
+# A prefix reads the constraints of another grade, constraints/<prefix>views.sdc
+# and constraints/<prefix><mode>.sdc (fast_ for the 1.6 GHz grade)
+VIEW_SDC_PREFIX ?=
+export VIEW_SDC_PREFIX
+
 HANDOFF_SOURCE = $(LAYOUT_DIR)/$(HANDOFF_DESIGN)
 HANDOFF_BASE   = $(HANDOFF_DIR)/garcinia_ntt
 HANDOFF_SLOW   = $(addprefix $(HANDOFF_BASE),.v .lef _ss.spef _ss.lib)
@@ -22,7 +27,7 @@ handoff: check-views
 
 # Keys
 $(HANDOFF_DIR)/views.key: $(HANDOFF_SOURCE).odb flow/views.tcl flow/views_sdc.tcl flow/setup.tcl \
-  $(SDC_678) FORCE
+  $(SDC_678) $(if $(VIEW_SDC_PREFIX),$(wildcard constraints/$(VIEW_SDC_PREFIX)*.sdc)) FORCE
 	$(call update_key,$(LAYOUT))
 
 # The GDS is streamed from the DEF that the stage writes beside its

@@ -13,7 +13,7 @@ SPARE_DIR  ?= build/eco/spares
 # The routed stage that takes the spares (the grade has no error clear stage)
 SPARE_BASE ?= 11_error_clear
 export SPARE_BASE
-SPARE_PLAN := eco/spares/plan.json
+SPARE_PLAN ?= eco/spares/plan.json
 SPARE_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef)
 

@@ -1,0 +1,95 @@
+# Checks and hand-off views of the 1.6 GHz grade
+#
+# Each target reads the grade's final database as it is and fails on an input
+# that the grade's flow has not written yet. FAST_FINAL=9_eco or 10_recovered
+# judges an earlier stage.
+
+PYTHON ?= python3
+
+FAST_FINAL    ?= 12_spares
+FAST_DATABASE  = $(FAST_LAYOUT)/$(FAST_FINAL)
+FAST_CHECKS   := $(FAST_DIR)/checks
+FAST_HANDOFF  := $(FAST_DIR)/handoff
+FAST_CHAINS   := $(FAST_LAYOUT)/reports/scan_chains.rpt
+
+.PHONY: fast-clock-report fast-scan-check fast-reset-check fast-equivalence fast-check-floorplan \
+	fast-check-spares fast-vt-report fast-handoff fast-compare-lef fast-compare-lef-faults
+
+define fast_inputs
+	@for file in $(1); do test -e $$file || { echo "$$file is missing, and the checks never start the flow"; exit 1; }; done
+endef
+
+# The targets below reuse the 678 ps design's, in a make of their own on the
+# grade's folders. That make takes the grade's database as old (-o), so it
+# neither rehashes the stage keys in the grade's layout folder nor starts a stage.
+
+# Clock insertion and skew at every corner
+fast-clock-report:
+	$(call fast_inputs,$(FAST_DATABASE).odb $(FAST_DATABASE).def)
+	@mkdir -p $(FAST_CHECKS)/logs $(FAST_CHECKS)/reports
+	$(MAKE) --no-print-directory clock-report -o $(FAST_DATABASE).odb LAYOUT_DIR=$(FAST_LAYOUT) \
+	  CLOCK_DESIGN=$(FAST_FINAL) CLOCK_SDC=constraints/fast_func.sdc CLOCK_OUT=$(FAST_CHECKS)
+
+# Scan shift through every chain, and reset from all X, on the netlist of the
+# database. The grade's chains are traced against its own placement report.
+fast-scan-check fast-reset-check: fast-%:
+	$(call fast_inputs,$(FAST_DATABASE).odb $(FAST_CHAINS))
+	$(MAKE) --no-print-directory $* LAYOUT_DIR=$(FAST_LAYOUT) CHECK_DIR=$(FAST_CHECKS) \
+	  CHECK_LAYOUT=$(FAST_DATABASE).odb SCAN_REPORT=$(FAST_CHAINS)
+
+# The routed netlist against the grade's RTL, from the grade's copy
+fast-equivalence:
+	$(call fast_inputs,$(FAST_DATABASE).v $(FAST_SYNTH)/hints $(FAST_SRC)/rtl/files.f)
+	cd $(FAST_SRC) && $(EQUIVALENCE) $(CURDIR)/$(FAST_DATABASE).v $(CURDIR)/$(FAST_SYNTH)/hints \
+	  $(CURDIR)/build/equivalence-fast
+
+# Floorplan and scan targets, and the spares held to the plan and the
+# grade's spare map
+fast-check-floorplan:
+	$(call fast_inputs,$(FAST_LAYOUT)/1_floorplan.def $(FAST_LAYOUT)/4_place.def)
+	$(PYTHON) -B flow/check_floorplan.py $(FAST_LAYOUT)/1_floorplan.def $(FAST_LAYOUT)/4_place.def
+
+FAST_SPARE_PLAN ?= grade/fast/spare_plan.json
+
+fast-check-spares:
+	$(call fast_inputs,$(FAST_LAYOUT)/1_floorplan.def $(FAST_DATABASE).def $(FAST_SPARE_PLAN) \
+	  $(FAST_DIR)/spares/spare_map.csv)
+	$(PYTHON) -B flow/check_floorplan.py $(FAST_LAYOUT)/1_floorplan.def $(FAST_DATABASE).def \
+	  --spares $(FAST_SPARE_PLAN) --spare-map $(FAST_DIR)/spares/spare_map.csv
+
+# Vt mix and TT leakage of the grade's recovery, with release 1.3 beside it.
+# Slack comes from the stage reports unless a sign-off report.json of the
+# same DEF is given.
+FAST_SIGNOFF_BEFORE ?=
+FAST_SIGNOFF_AFTER  ?=
+FAST_VT_REFERENCE   ?= build/layout/13_to_fabric.def
+FAST_VT_OPTIONS      = $(strip $(if $(FAST_SIGNOFF_BEFORE),--signoff-before $(FAST_SIGNOFF_BEFORE)) \
+	$(if $(FAST_SIGNOFF_AFTER),--signoff-after $(FAST_SIGNOFF_AFTER)) \
+	$(if $(FAST_VT_REFERENCE),--reference $(FAST_VT_REFERENCE) --signoff-reference $(SIGNOFF_TO_FABRIC)))
+
+fast-vt-report:
+	$(call fast_inputs,$(FAST_LAYOUT)/9_eco.def $(FAST_LAYOUT)/10_recovered.def $(FAST_VT_REFERENCE) \
+	  $(FAST_LAYOUT)/reports/9_eco.rpt $(FAST_LAYOUT)/reports/10_recovered.rpt)
+	@mkdir -p $(FAST_CHECKS)
+	$(PYTHON) -B flow/vt_report.py $(FAST_LAYOUT)/9_eco.def $(FAST_LAYOUT)/10_recovered.def \
+	  --flow-before $(FAST_LAYOUT)/reports/9_eco.rpt --flow-after $(FAST_LAYOUT)/reports/10_recovered.rpt \
+	  $(FAST_VT_OPTIONS) -o $(FAST_CHECKS)/vt_report.rst
+
+# Hand-off views, every corner and mode in a session of its own, with the
+# grade's constraints
+fast-handoff:
+	$(call fast_inputs,$(FAST_DATABASE).odb $(FAST_DATABASE).def)
+	$(MAKE) --no-print-directory handoff -o $(FAST_DATABASE).odb LAYOUT_DIR=$(FAST_LAYOUT) \
+	  HANDOFF_DESIGN=$(FAST_FINAL) HANDOFF_DIR=$(FAST_HANDOFF) VIEW_SDC_PREFIX=fast_
+
+# The grade takes release 1.3's place on the die, so its abstract must match
+# release 1.3's in size, pins and pin shapes
+FAST_LEF_REFERENCE ?= build/handoff/garcinia_ntt.lef
+
+fast-compare-lef: fast-handoff
+	$(call fast_inputs,$(FAST_LEF_REFERENCE))
+	$(PYTHON) -B flow/compare_lef.py $(FAST_HANDOFF)/garcinia_ntt.lef $(FAST_LEF_REFERENCE)
+
+fast-compare-lef-faults:
+	$(call fast_inputs,$(FAST_LEF_REFERENCE))
+	$(PYTHON) -B tests/lef/bad_inputs.py $(FAST_LEF_REFERENCE) --scratch $(FAST_CHECKS)/bad_lefs
