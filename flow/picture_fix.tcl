@@ -50,7 +50,7 @@ foreach name [concat $made $changed] {
 set margin [expr {4 * $dbu}]
 set area [list [expr {double($x0 - $margin) / $dbu}] [expr {double($y0 - 3 * $margin) / $dbu}] \
   [expr {double($x1 + $margin) / $dbu}] [expr {double($y1 + $margin) / $dbu}]]
-set legend_x [lindex $area 0]
+set legend_x [expr {[lindex $area 0] + 0.08 * ([lindex $area 2] - [lindex $area 0])}]
 set legend_y [expr {double($y0 - 2 * $margin) / $dbu}]
 puts "picture: [llength $spares] spares, [llength $made] made nets, [llength $changed] changed nets, area $area um"
 
@@ -80,7 +80,7 @@ gui::show [join [list \
     -anchor "left center" -color magenta -size 12 "nets that the fix makes"} \
   {add_label -position [list [expr {$legend_x + 0.6 * ([lindex $area 2] - $legend_x)}] $legend_y] \
     -anchor "left center" -color yellow -size 12 "existing nets that gain or lose a pin"} \
-  {add_label -position [list [lindex $area 2] [expr {$legend_y - 3.0}]] -anchor "right center" -color gray -size 10 \
+  {add_label -position [list [expr {[lindex $area 2] - 0.03 * ([lindex $area 2] - [lindex $area 0])}] [expr {$legend_y - 3.0}]] -anchor "right center" -color gray -size 10 \
     "[file tail $::env(PICTURE_DEF)], drawn by flow/picture_fix.tcl"} \
   {save_image -area $area -width 1000 $::env(PICTURE)} \
   exit] "\n"] false
