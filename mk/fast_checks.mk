@@ -6,7 +6,8 @@
 
 PYTHON ?= python3
 
-FAST_FINAL    ?= 12_spares
+# The Vt-recovered layout, since the grade's spare plan does not close yet
+FAST_FINAL    ?= 10_recovered
 FAST_DATABASE  = $(FAST_LAYOUT)/$(FAST_FINAL)
 FAST_CHECKS   := $(FAST_DIR)/checks
 FAST_HANDOFF  := $(FAST_DIR)/handoff
@@ -93,3 +94,15 @@ fast-compare-lef: fast-handoff
 fast-compare-lef-faults:
 	$(call fast_inputs,$(FAST_LEF_REFERENCE))
 	$(PYTHON) -B tests/lef/bad_inputs.py $(FAST_LEF_REFERENCE) --scratch $(FAST_CHECKS)/bad_lefs
+
+# DRC over the whole die of the grade: seeded draws of the drc check, each in
+# a run of its own, until the lists take in every window. The grade is a new
+# layout, so no window is taken from the 678 ps design's runs.
+FAST_DRC_SEEDS ?= $(DRC_SEEDS)
+
+.PHONY: fast-drc-cover
+fast-drc-cover:
+	$(call fast_inputs,$(FAST_DATABASE).def $(FAST_LAYOUT)/recovered.gds)
+	$(MAKE) --no-print-directory drc-cover DRC_NAME=fast DRC_SEEDS="$(FAST_DRC_SEEDS)" \
+	  DRC_CONFIG=signoff/garcinia_ntt_fast.toml DRC_DEF=$(FAST_DATABASE).def \
+	  DRC_GDS=$(FAST_LAYOUT)/recovered.gds DRC_VARS= DRC_REQUIRE=--require-all
