@@ -247,7 +247,7 @@ TO_FABRIC_FLAGS    ?= $(SIGNOFF_FLAGS)
 # Every run that a record names keeps its own folder until make clean
 SIGNOFF_RUNS ?= build/signoff
 
-signoff: signoff-closed signoff-recovered signoff-error-clear signoff-spares signoff-to-fabric handoff
+signoff: signoff-closed signoff-recovered signoff-error-clear signoff-spares signoff-to-fabric handoff signoff-fast
 
 # The netlist checks run in a second make, which finds the layout's newest
 # checkpoint only once the layout exists.
@@ -285,6 +285,19 @@ signoff-to-fabric: spares fix-map to-fabric to-fabric-gds equivalence-to-fabric 
 	  SCAN_REPORT=$(LAYOUT_DIR)/reports/13_to_fabric_chains.rpt
 	signoff run $(TO_FABRIC_CONFIG) -j $(SIGNOFF_JOBS) $(TO_FABRIC_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_to_fabric
 	$(MAKE) vt-report-to-fabric
+
+# The 1.6 GHz grade, in a build folder of its own, with its own checks and
+# hand-off views, and its LEF held to release 1.3's
+FAST_FLAGS ?= $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-fast release-fast
+signoff-fast: fast-recover fast-recovered-gds
+	$(MAKE) fast-check-floorplan fast-clock-report fast-scan-check fast-reset-check fast-equivalence fast-vt-report
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(FAST_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_fast
+	$(MAKE) handoff fast-handoff fast-compare-lef
+
+release-fast: signoff-fast
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RUNS)/garcinia_ntt_fast_release
 
 # The release bars, each configuration in a folder of its own
 release: signoff-to-fabric

@@ -99,6 +99,48 @@ are taken again. The clock tree gains two sinks on existing leaf nets, and
 its insertion delay and skew are unchanged. A top that reads the 1.3 views
 needs no other change.
 
+The 1.6 GHz grade (release 2.0)
+-------------------------------
+
+The grade is the same block at 625 ps. Its footprint is release 1.3's: the
+same outline, ports, pin shapes and order (``make fast-compare-lef`` finds
+its LEF equal to release 1.3's in size, pins and shapes), the same power
+grid on M8 and M9 and the same feed points. Sign-off's frozen check holds
+the grade's layout to ``13_to_fabric`` on ports, pins, pin order, outline
+and every shape on M8, V8, M9 and V9. A top that places release 1.3 can
+take the grade in the same place with no change to its floorplan, its
+routing over the block or its bumps.
+
+What differs is timing, power and a few cycles of latency. The grade's
+timing models come from its own database (``make fast-handoff``, each
+corner in a session of its own):
+
+==================================  ======================  ======================
+Figure (SS, then FF)                release 1.3 (678 ps)    the grade (625 ps)
+==================================  ======================  ======================
+``clk`` to the registers            245-308, 174-224 ps     213-278, 144-191 ps
+Minimum period                      671, 532 ps             625, 489 ps
+``clk`` to ``out_*``, latest        588, 343 ps             470, 271 ps
+``clk`` to ``in_ready``, latest     482, 294 ps             400, 242 ps
+Setup at ``in_*``, largest          -68, -90 ps             -22, -56 ps
+Hold at ``in_*``, largest           179, 152 ps             145, 124 ps
+Setup and hold at ``out_ready``     69 and 145, 9 and 124   73 and 139, 16 and 113
+==================================  ======================  ======================
+
+The grade's clock insertion delay is 288.1 ps at SS and 189.8 ps at FF,
+against 312.5 and 216.6 ps for release 1.3, so a top that aligns the
+grade's ``clk`` with its neighbours must take the earlier arrival into
+account. The workload's power rises from 187 mW to 202 mW, and the static
+IR drop from 2.11% to 2.59% with the same feed points.
+
+At the ports the grade keeps release 1.3's protocol and, by construction of
+its RTL, the same cycles from a buffer's last input beat to its first output
+beat, because its reads issue one cycle earlier in the walk and its
+write-backs end on the same cycle. No bench run measured this latency. Two cases take longer: a buffer of a single column block computes in
+76 cycles instead of 73, and a buffer that closes after the one before has
+finished its reads starts 13 cycles after that buffer's last read instead of
+12. In time the grade is faster in every case.
+
 Release 1.2
 -----------
 

@@ -91,7 +91,8 @@ fast-trial: fast-cts
 	cat $(FAST_LAYOUT)/reports/trial_$(FAST_TRIAL_STAGE).rpt $(FAST_LAYOUT)/reports/trial_$(FAST_TRIAL_STAGE)_classes.rpt
 
 # Early sign-off on the grade's placed DEF, and the function checks of its
-# configuration. Coverage joins them once the grade's RTL is frozen.
+# configuration. The grade's RTL is frozen since its first whole sign-off
+# run called for no change, so coverage is among them.
 FAST_CONFIG ?= signoff/garcinia_ntt_fast.toml
 
 .PHONY: fast-early function-checks-fast
@@ -99,7 +100,7 @@ fast-early: fast-place
 	signoff run $(FAST_CONFIG) --early $(FAST_LAYOUT)/4_place.def --out build/signoff/fast-early
 
 function-checks-fast: fast-src
-	signoff run $(FAST_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-fast
+	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function-fast
 
 # CI's checks of the grade's placed database, which read its files only, so
 # that they can run beside the stages that follow
@@ -107,3 +108,13 @@ function-checks-fast: fast-src
 ci-fast-placed:
 	$(PYTHON) flow/check_floorplan.py $(FAST_LAYOUT)/1_floorplan.def $(FAST_LAYOUT)/4_place.def
 	signoff run $(FAST_CONFIG) --early $(FAST_LAYOUT)/4_place.def --out build/signoff/fast-early
+
+# Pictures of the grade: placement, clock tree and SRAM data wiring
+.PHONY: fast-pictures
+fast-pictures:
+	@mkdir -p runs/fast build/fast/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FAST_LAYOUT))/4_place.def PICTURE=$(CURDIR)/runs/fast/placed.png \
+	  $(VIEWER) -exit flow/picture.tcl > build/fast/pictures/placed.log 2>&1 && test -s runs/fast/placed.png \
+	  || { tail -n 20 build/fast/pictures/placed.log; exit 1; }
+	$(MAKE) --no-print-directory routed-picture clock-picture LAYOUT_DIR=$(FAST_LAYOUT) \
+	  PICTURE_DESIGN=$(FAST_FINAL) PICTURE_DIR=runs/fast PICTURE_LOGS=build/fast/pictures
