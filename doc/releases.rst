@@ -9,11 +9,29 @@ The newest release comes first below.
 =======  ==================  ============  =======================================
 Release  Stage               Sign-off run  Change
 =======  ==================  ============  =======================================
+2.0      ``10_recovered``    fast-record   the 625 ps grade (not yet released)
+         (``build/fast``)
 1.3      ``13_to_fabric``    release-4     bit 9 of the pass setup, in metal alone
 1.2      ``12_spares``       release-3     702 spare cells and 75 tie cells
 1.1      ``11_error_clear``  release-2     the error clear, a functional ECO
 1.0      ``10_recovered``    release-1     the Vt-recovered layout
 =======  ==================  ============  =======================================
+
+Release 2.0 (not yet released)
+------------------------------
+
+Release 2.0 is the 1.6 GHz grade: release 1.3's function at 625 ps at SS in
+release 1.3's outline, with the same pins and power grid. Its RTL adds a
+register after each side's bank mux (the loop grows from 11 to 12 cycles),
+moves the inverse transform's halving out of the lanes' first stage, and
+takes ``out_ready`` off every clock-gate enable. The specification gives the
+changes in section The 1.6 GHz grade, the trial that led to them is in
+``runs/fast_trial.rst``, and the layout and sign-off in
+``runs/fast_layout.rst`` and ``runs/fast_signoff.rst``. Its sign-off passes
+in the working build (run ``fast-record``, setup +0.7 ps, hold +6.9 ps), but
+the grade has no spare cells yet, its DRC has not drawn every window, and
+no clean build of a release commit has signed it off, so release 1.3 stays
+the product.
 
 Release 1.3
 -----------

@@ -77,3 +77,11 @@ trial-2,d0752ad+wt,clock tree,+6.7,0,+5.5,,,8727.9,64722,"grade RTL, synthesis a
 trial-3,d0752ad+wt,clock tree,+9.4,0,+6.2,,,,,"grade RTL with synthesis at its default effort: no failing endpoint, multiplier stages 15 to 22 ps of slack against 35 to 46 with the longer effort; synthesized 7317.5 um2 (62.3%)"
 fast-bench-1,d0752ad,bench,,,,,,,,"signoff --only lock,design,bench on the grade's configuration: PASS, locked bench 15 of 15, 64 cycles a block, 4 lanes"
 fast-function-1,d0752ad+wt,mutants,,,,,,,,"signoff --only lock,design,bench,coverage,mutants on the grade: lines 519 of 519, branches 210 of 210, mutants 30 of 30 and 20 of 20"
+fast-layout-1,76f57d6+wt,10_recovered,+8.0,0,+7.0,29 edges (global),0,,67843,"grade flow at four threads: 5_cts +9.9, 7_route +6.4 with 0 DRC, 9_eco +16.9 / hold FF +7.0, 10_recovered +8.0 (flow figures); SLVT 6.4%, RVT 68.6% after recovery"
+fast-spares-1,1eaeba3+wt,spare plan,,,,,,,,"grade spare plan with release 1.2's register rule: stopped, the emitter's 512 side words listed as control registers"
+fast-spares-2,1eaeba3+wt,spare plan,,,,,,,,"side words left out, flop groups at 24 um: stopped, u_emitter.stage_one_dest/valid and u_sequencer.pipe_inverse[3] beyond every group after 200 further groups"
+fast-spares-3,70d5f29+wt,spare plan,,,,,,,,"side words left out, distances 15 and 25 um (derived 15.3 and 25.4): stopped the same way; spares open"
+fast-checks-1,76f57d6+wt,own checks,,,,,,,,"own checks on the grade's 10_recovered (as committed in 1eaeba3): clock 288.1/41.2 ps SS, 189.8/30.1 FF; scan 20 chains SCAN PASS; RESET PASS; EQUIVALENT; floorplan 62.2%, 5 passed; Vt 6.4% SLVT, 68.6% RVT, 0.1506 mW TT; VIEWS PASS; LEF SAME against release 1.3"
+fast-recovered-1,1eaeba3,sign-off,+0.7,0,+6.9,,0,9902.5,48987,"first whole sign-off run of the grade (-D final=10_recovered): SIGNOFF FAIL 30 passed, failed: record only; frozen 9 of 9 against 13_to_fabric; faults 11 of 11"
+fast-record,70d5f29+wt,sign-off,+0.7,0,+6.9,,0,9902.5,48987,"grade with --record: SIGNOFF PASS 30 passed; power 201.7 mW; IR 2.59%; worst setup out_ready to u_emitter.credit[0]"
+floorplan-settings-2,c45d76a,13_to_fabric,+8.7,0,+6.9,,0,9400.4,66272,"678 ps flow rebuilt from the floorplan at eight threads (a make target called without THREADS), with the floorplan and spare stage settings unset: every DEF and netlist of 1_floorplan to 13_to_fabric equals release-4's byte for byte"
