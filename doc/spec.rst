@@ -812,3 +812,17 @@ them would let a bank refuse a beat that its requester counts as written.
 The grade adds no stage there, and two assertions at the top hold the fill
 grant equal to the OR of the sixteen fill takes and the drain grant equal to
 the OR of the drain takes.
+
+Spare cells of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade's spares would follow release 1.2's plan on the grade's
+netlist, with the emitter's side words left out as data words. The wire
+budget gives the same distances there (15.3 um for gate groups and 25.4 um
+for flop groups, against the plan's 15 and 25 um), but the plan does not
+close on the grade's placement. Five control registers above the twiddle
+tables, the emitter's first-stage tags and the sequencer's inverse delay
+line, stand among the side registers of the north banks, and the nearest
+free run of 25 sites is up to 27.6 um from them. The grade therefore has no
+spare stage yet. Room for the spares there would take a change to the
+grade's placement.

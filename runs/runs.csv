@@ -84,4 +84,5 @@ fast-spares-3,70d5f29+wt,spare plan,,,,,,,,"side words left out, distances 15 an
 fast-checks-1,76f57d6+wt,own checks,,,,,,,,"own checks on the grade's 10_recovered (as committed in 1eaeba3): clock 288.1/41.2 ps SS, 189.8/30.1 FF; scan 20 chains SCAN PASS; RESET PASS; EQUIVALENT; floorplan 62.2%, 5 passed; Vt 6.4% SLVT, 68.6% RVT, 0.1506 mW TT; VIEWS PASS; LEF SAME against release 1.3"
 fast-recovered-1,1eaeba3,sign-off,+0.7,0,+6.9,,0,9902.5,48987,"first whole sign-off run of the grade (-D final=10_recovered): SIGNOFF FAIL 30 passed, failed: record only; frozen 9 of 9 against 13_to_fabric; faults 11 of 11"
 fast-record,70d5f29+wt,sign-off,+0.7,0,+6.9,,0,9902.5,48987,"grade with --record: SIGNOFF PASS 30 passed; power 201.7 mW; IR 2.59%; worst setup out_ready to u_emitter.credit[0]"
-floorplan-settings-2,c45d76a,13_to_fabric,+8.7,0,+6.9,,0,9400.4,66272,"678 ps flow rebuilt from the floorplan at eight threads (a make target called without THREADS), with the floorplan and spare stage settings unset: every DEF and netlist of 1_floorplan to 13_to_fabric equals release-4's byte for byte"
+floorplan-settings-2,9b80893+wt,13_to_fabric,+8.7,0,+6.9,,0,9400.4,66272,"678 ps flow rebuilt from the floorplan at eight threads (a make target called without THREADS), with the floorplan and spare stage settings unset: every DEF and netlist of 1_floorplan to 13_to_fabric equals release-4's byte for byte"
+ci-14,f88a7c0,9_eco,+8.7,0,,,,,,"make ci in a clean clone with an empty HOME (.ci/run): exit 0 in 1,265 s with the grade's flow through 9_eco beside the 678 ps flow; the grade's release sign-off ran beside it at six cores"
