@@ -19,12 +19,17 @@ fast-recovered-1     1eaeba3   SIGNOFF FAIL, 30 passed; failed: record (no
                                with ``-D final=10_recovered -D gds=recovered``
 fast-record          70d5f29   SIGNOFF PASS with ``--record``, 30 passed; not
                      +wt       applicable: antenna, rebuilt, levels, record
+fast-release         f88a7c0   SIGNOFF PASS with ``--release`` in its own
+                               folder (build/signoff/garcinia_ntt_fast_release),
+                               31 passed; record 17 of 17, faults 11 of 11,
+                               goals 2 of 2
 ===================  ========  ==============================================
 
 The working tree of fast-record held documents and make targets only; the
 configuration, limits, design file, RTL patch and layout were those of
 70d5f29, which differs from 1eaeba3 only in making 10_recovered the
-configuration's default. Both runs gave the same figures.
+configuration's default. f88a7c0 commits the recorded figures. All three
+runs gave the same figures.
 
 .. code-block:: text
 
