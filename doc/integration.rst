@@ -136,7 +136,13 @@ IR drop from 2.11% to 2.59% with the same feed points.
 At the ports the grade keeps release 1.3's protocol and, by construction of
 its RTL, the same cycles from a buffer's last input beat to its first output
 beat, because its reads issue one cycle earlier in the walk and its
-write-backs end on the same cycle. No bench run measured this latency. Two cases take longer: a buffer of a single column block computes in
+write-backs end on the same cycle. The locked bench agrees: its workload
+and multipass tests end on the same cycle for both (18,229 cycles for the
+workload), its single-block test ends 100 cycles later (11,450 against
+11,350), its column test 10 cycles earlier and its error test 4 later, in
+the grade's run fast-record against release 1.3's bench in run
+to-fabric-bench-2. The stall and reset tests end on other
+cycles too, because their random stalls and resets then meet other states. Two cases take longer: a buffer of a single column block computes in
 76 cycles instead of 73, and a buffer that closes after the one before has
 finished its reads starts 13 cycles after that buffer's last read instead of
 12. In time the grade is faster in every case.
