@@ -44,6 +44,11 @@ runs gave the same figures.
      setup_slack_ns=0.000669 hold_slack_ns=0.006865 lane_cycles_per_block=256
    SIGNOFF PASS garcinia_ntt_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+The layout that these runs judge is reproducible from committed files: the
+clean clone of CI run ci-14 (f88a7c0) rebuilt the grade's ``9_eco`` and, with
+``make fast-recover``, its ``10_recovered``, and both DEFs equal the working
+build's byte for byte (sha256 bb1f0097... and a2b4846a...).
+
 Drop-in check
 -------------
 
