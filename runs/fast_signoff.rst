@@ -111,15 +111,15 @@ DRC
 The grade is a new layout, so its windows are drawn afresh: ``make
 fast-drc-cover`` runs seeded draws of the drc check on ``10_recovered``
 (``recovered.gds``), one run each at four cores, with the closed layout's
-seed list. Run ``drc-fast`` is the 21 draws that ended in this session:
-the default draw and seeds 1, 4, 8, 11, 12, 13, 17, 20, 21, 35, 36, 40, 42,
-43, 52, 151, 162, 174, 270 and 5003, at 70d5f29 to 1594e47 (no input of the
-check changed between them). Each passed: 258 rules ran, and no marker lies
-in a rule that the check judges.
+seed list. Run ``drc-fast`` is the 24 draws that ended in this session:
+the default draw and seeds 1, 4, 8, 11, 12, 13, 17, 20, 21, 26, 35, 36, 40,
+42, 43, 51, 52, 135, 151, 162, 174, 270 and 5003, at 70d5f29 to c280dcc (no
+input of the check changed between them). Each passed: 258 rules ran, and
+no marker lies in a rule that the check judges.
 
-Together they drew 475 of the die's 616 windows. The other 141, most of them
+Together they drew 488 of the die's 616 windows. The other 128, most of them
 over the bank SRAMs and the twiddle tables, which the draw seldom picks, are
 not drawn, so the grade's DRC is not complete. ``runs/fast_drc_windows.txt``
 (written by ``flow/drc_windows.py``) gives each window's count and the
-windows missing. Three more draws (seeds 26, 51 and 135) were stopped
+windows missing. Three more draws (seeds 31, 34 and 69) were stopped
 unfinished when the session ended and count for nothing.

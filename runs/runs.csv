@@ -90,4 +90,4 @@ fast-density-60,a1c6ea3+wt,clock tree,-20.4,-601.5,+5.6,,,8689.7,61711,"the grad
 fast-release,f88a7c0,sign-off,+0.7,0,+6.9,,0,9902.5,48987,"grade with --release in its own --out folder, in the working build: SIGNOFF PASS 31 passed; record 17 of 17; faults 11 of 11; goals 2 of 2"
 to-fabric-bench-2,701e5db+wt,bench,,,,,,,,"signoff --only lock,bench on release 1.3's configuration, for its test lengths beside the grade's: workload 18,229 and multipass 16,371 and 21,615 cycles in both; single 11,350 against the grade's 11,450; columns 14,937 against 14,927; errors 33,938 against 33,942"
 ci14-recover,f88a7c0,10_recovered,,,,,,,,"make fast-recover in the clean clone of ci-14: the grade's 9_eco DEF (sha256 bb1f0097...) and 10_recovered DEF (a2b4846a...) equal the working build's byte for byte, the 678 ps 9_eco (e8c85019...) equals release-4's"
-drc-fast,70d5f29..1594e47,drc,,,,,0,,,"make fast-drc-cover on the grade's 10_recovered: 21 seeded draws (default 1 4 8 11 12 13 17 20 21 35 36 40 42 43 52 151 162 174 270 5003), each PASS with no judged marker; 475 of 616 windows drawn, 141 not drawn; seeds 26 51 135 stopped unfinished"
+drc-fast,70d5f29..c280dcc,drc,,,,,0,,,"make fast-drc-cover on the grade's 10_recovered: 24 seeded draws (default 1 4 8 11 12 13 17 20 21 26 35 36 40 42 43 51 52 135 151 162 174 270 5003), each PASS with no judged marker; 488 of 616 windows drawn, 128 not drawn; seeds 31 34 69 stopped unfinished"
