@@ -291,8 +291,9 @@ signoff-to-fabric: spares fix-map to-fabric to-fabric-gds equivalence-to-fabric 
 FAST_FLAGS ?= $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-fast release-fast
-signoff-fast: fast-recover fast-recovered-gds
-	$(MAKE) fast-check-floorplan fast-clock-report fast-scan-check fast-reset-check fast-equivalence fast-vt-report
+signoff-fast: fast-recover fast-recovered-gds fast-spares fast-spares-gds
+	$(MAKE) fast-check-floorplan fast-check-spares fast-check-spares-faults fast-clock-report fast-scan-check \
+	  fast-reset-check fast-equivalence fast-vt-report
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(FAST_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_fast
 	$(MAKE) handoff fast-handoff fast-compare-lef
 

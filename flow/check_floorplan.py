@@ -392,6 +392,8 @@ def read_plan(path):
                 raise ValueError("a group's tie or cells can't be read")
         for key in ("pattern", "exclude", "master"):
             re.compile(plan["registers"][key])
+        if "beyond" in plan:
+            float(plan["beyond"]["slack_share"])
     except (OSError, ValueError, KeyError, TypeError, AttributeError, re.error) as error:
         read_fault("can't read the spare plan %s: %s" % (path, error))
     if not isinstance(prefix, str) or not prefix:
@@ -560,6 +562,30 @@ def check_spares(design, plan, rows, sizes, pins, counts, fix=None):
             unused_places[(row["kind"], row["function"])].append(place)
     for name in set(registers) & used:
         del registers[name]
+    # Registers that the plan's beyond rule serves from a group farther than
+    # the kind's distance: the map gives the reach, the wire's delay and the
+    # register's setup slack, which must keep to the rule
+    extended = {}
+    for row in rows:
+        words = row["why"].split()
+        if not words or words[0] != "beyond":
+            continue
+        fields = dict(word.split("=", 1) for word in words[2:] if "=" in word)
+        try:
+            reach, wire, slack = (float(fields[key]) for key in ("reach_um", "wire_ps", "slack_ps"))
+        except (KeyError, ValueError):
+            expect(False, "%s: the beyond figures can't be read: %s" % (row["name"], row["why"]))
+            continue
+        rule = plan.get("beyond")
+        if not expect(rule is not None, "%s is placed beyond the distance, and the plan has no beyond rule"
+                      % row["name"]):
+            continue
+        expect(wire <= float(rule["slack_share"]) * slack,
+               "%s: the wire to its group costs %.1f ps, more than %g of the setup slack of %.1f ps of %s" % (
+                   row["name"], wire, float(rule["slack_share"]), slack, words[1]))
+        extended[(words[1].replace("\\", ""), row["kind"])] = round(reach * dbu)
+    for (name, kind), reach in sorted(extended.items()):
+        print("  %s: %s group within %.3f um under the plan's beyond rule" % (name, kind, reach / dbu))
     largest = {}
     lost = []
     for kind, group in plan["groups"].items():
@@ -570,7 +596,7 @@ def check_spares(design, plan, rows, sizes, pins, counts, fix=None):
             worst = 0
             for name, (x, y) in sorted(registers.items()):
                 distance = min((abs(x - px) + abs(y - py) for px, py in candidates), default=None)
-                if distance is None or distance > bound:
+                if distance is None or distance > max(bound, extended.get((name.replace("\\", ""), kind), 0)):
                     beyond.append((name, distance))
                 if distance is not None:
                     worst = max(worst, distance)
@@ -584,7 +610,7 @@ def check_spares(design, plan, rows, sizes, pins, counts, fix=None):
             left = unused_places.get((kind, function), [])
             for name, (x, y) in sorted(registers.items()):
                 distance = min((abs(x - px) + abs(y - py) for px, py in left), default=None)
-                if distance is None or distance > bound:
+                if distance is None or distance > max(bound, extended.get((name.replace("\\", ""), kind), 0)):
                     lost.append((name, "%s/%s" % (kind, function), None if distance is None else distance / dbu,
                                  group["distance_um"]))
     return len(rows), len(groups), len(registers), len(clock), largest, lost

@@ -111,6 +111,9 @@ def main():
     parser.add_argument("--require", metavar="FILE",
                         help="fail unless the windows that flow/changed_windows.py or "
                              "flow/eco_windows.py wrote to FILE are covered (the others are not required)")
+    parser.add_argument("--require-undrawn", metavar="LIST", nargs="+",
+                        help="with --require: fail unless the windows that these saved lists, the draws of an "
+                             "earlier stage of the same layout, never drew are covered as well")
     parser.add_argument("--map", action="store_true",
                         help="print the die's windows, north row first, with the "
                              "number of runs that drew each (+ for over 9, . for none)")
@@ -151,10 +154,19 @@ def main():
         print("missing: " + " ".join(f"{c},{r}" for c, r in missing))
     if arguments.require_all and missing:
         sys.exit(f"{len(missing)} windows never drawn")
+    if arguments.require_undrawn and not arguments.require:
+        sys.exit("--require-undrawn needs --require")
     if arguments.require:
         required = read_required(arguments.require, columns, rows)
+        what = arguments.require
+        if arguments.require_undrawn:
+            earlier = set().union(*(read_list(path, columns, rows) for path in arguments.require_undrawn))
+            undrawn = set((c, r) for c in range(columns) for r in range(rows)) - earlier
+            print(f"{len(undrawn)} windows that the {len(arguments.require_undrawn)} earlier lists never drew")
+            required |= undrawn
+            what += " and the windows never drawn before"
         left = sorted(required - union)
-        print(f"required {len(required)} windows of {arguments.require}, "
+        print(f"required {len(required)} windows of {what}, "
               f"{len(required) - len(left)} covered")
         if left:
             sys.exit(f"{len(left)} required windows never drawn: "

@@ -16,13 +16,20 @@ Reads the routed netlist and DEF of the start layout and the plan
   flop group at each point of a grid of the flop pitch, wherever a listed
   register lies within that kind's distance of the point; further groups
   for any listed register that the grid leaves beyond a distance; and a
-  thin grid of both kinds over the rest of the standard-cell area.
+  thin grid of both kinds over the rest of the standard-cell area;
+- where the plan has a "beyond" rule: each listed register that no free,
+  reachable place within a kind's distance can serve even before any spare
+  is placed, the group placed at it anyway, its distance, the wire's delay
+  by the plan's model and the register's own setup slack.
 
 Each cell of a group takes the free run nearest to the group's point that
 fits it, and is placed at the site of that run nearest to the point, in
 the row's orientation; nothing else moves. It fails if a listed register
-has no spare of some function within the distance once all is placed, if
-the derived distance is shorter than the plan's, or if a line can't be read.
+has no spare of some function within the distance once all is placed (or,
+under the "beyond" rule, within the distance of the group placed at it,
+whose wire must cost at most the rule's share of the register's setup
+slack), if the derived distance is shorter than the plan's, or if a line
+can't be read.
 
 Writes the spares as a Tcl list for flow/eco_spares.tcl and the spare map.
 """
@@ -281,6 +288,7 @@ def run(arguments):
     print("  by flavour: " + ", ".join(f"{f} {n}" for f, n in flavors.most_common()))
 
     # 2. Slack of the listed registers
+    slack_of = {}
     if arguments.slack:
         slacks = []
         for line in open(arguments.slack):
@@ -291,6 +299,7 @@ def run(arguments):
                 raise PlanError(f"{arguments.slack}: unparsed line: {line.strip()}")
             if words[0] in listed:
                 slacks.append(float(words[1]))
+                slack_of[words[0]] = float(words[1])
         if len(slacks) != len(listed):
             raise PlanError(f"{arguments.slack}: {len(slacks)} slacks for {len(listed)} listed registers")
         slacks.sort()
@@ -303,6 +312,7 @@ def run(arguments):
     source = collections.Counter(netlist.instances[n].cell for n in cone).most_common(1)[0][0]
     slope_source = slope_ps_per_ff(arguments.lib_dir, source)
     distances = {}
+    models = {}
     for kind, group in plan["groups"].items():
         cells = [m for _, m in group["cells"]]
         if kind == "flops":
@@ -316,6 +326,7 @@ def run(arguments):
             slopes = [slope_source, max(slope_ps_per_ff(arguments.lib_dir, m) for m in cells)]
             legs = 2
         derived = distance_for(plan["budget_ps"], slopes, plan["wire"], legs)
+        models[kind] = (slopes, legs)
         print(f"{kind}: budget {plan['budget_ps']} ps over {legs} leg(s), driver slopes "
               f"{', '.join(f'{s:.2f}' for s in slopes)} ps/fF (source {source}), "
               f"distance {derived:.1f} um; plan {group['distance_um']} um")
@@ -435,12 +446,13 @@ def run(arguments):
                 return abs(x + width // 2 - px) + dy, x
         return None
 
-    def nearest_run(px, py, cell, limit):
+    def nearest_run(px, py, cell, limit, table=None):
+        table = runs_by_row if table is None else table
         best = None
         span = (limit // row_height + 1) * row_height
         for row_y in range(py - (py % row_height) - span, py + span, row_height):
             dy = abs(row_y + row_height // 2 - py)
-            for run in runs_by_row.get(row_y, []):
+            for run in table.get(row_y, []):
                 if best is not None and dy + max(0, run[1] - px, px - run[2]) >= best:
                     continue
                 found = best_in_run(run, cell, px, py)
@@ -520,6 +532,13 @@ def run(arguments):
             runs_by_row[y].append([y, x + width, b, orient])
         return x, y, orient
 
+    # The free runs before any spare takes one, for the "beyond" rule
+    first_runs = {y: [list(run) for run in runs] for y, runs in runs_by_row.items()}
+    beyond = plan.get("beyond")
+    if beyond is not None and not arguments.slack:
+        raise PlanError("the plan's beyond rule needs the listed registers' slack (--slack)")
+    extended = {}  # (register, kind): distance in database units
+
     groups = []  # (kind, point, why)
     for kind, group in plan["groups"].items():
         for point in grid(group["pitch_um"]):
@@ -560,12 +579,20 @@ def run(arguments):
         missing = []
         for name, (px, py) in sorted(register_places.items()):
             for kind, group in plan["groups"].items():
+                bound = max(distances[kind], extended.get((name, kind), 0))
                 for function in sorted({f for f, _ in group["cells"]}):
                     if not any(s[2] == function and s[1] == kind and
                                abs(s[4] + round(sizes[s[3]][0] * units) // 2 - px) +
-                               abs(s[5] + row_height // 2 - py) <= distances[kind] for s in spares):
+                               abs(s[5] + row_height // 2 - py) <= bound for s in spares):
                         missing.append((name, kind, function))
         return missing
+
+    def wire_ps(kind, length_um):
+        # The plan's wire model (distance_for) read the other way
+        slopes, legs = models[kind]
+        r = plan["wire"]["resistance_kohm_per_um"]
+        c = plan["wire"]["capacitance_ff_per_um"]
+        return legs * 0.5 * r * c * length_um ** 2 + sum(slopes) * c * length_um
 
     # Further groups where the grid leaves a register beyond a distance,
     # placed at the register itself, until every register is covered
@@ -574,6 +601,35 @@ def run(arguments):
         if not missing:
             break
         name, kind, _ = missing[0]
+        px, py = register_places[name]
+        if beyond is not None:
+            widest = max((cell for _, cell in plan["groups"][kind]["cells"]), key=lambda cell: sizes[cell][0])
+            first = nearest_run(px, py, widest, 3 * distances[kind], first_runs)
+            if first is None or first > distances[kind]:
+                # No place within the distance even before any spare: the
+                # group goes to the nearest places, if the register's own
+                # slack pays for the longer wire
+                start = len(spares)
+                place_group(index, kind, (px, py), f"beyond {name}")
+                members = spares[start:]
+                reach = max(min(abs(s[4] + round(sizes[s[3]][0] * units) // 2 - px) + abs(s[5] + row_height // 2 - py)
+                                for s in members if s[2] == function)
+                            for function in {f for f, _ in plan["groups"][kind]["cells"]})
+                cost = wire_ps(kind, reach / units)
+                slack = slack_of[name]
+                print(f"beyond: {name} has no free place for {widest} within {distances[kind] / units:g} um "
+                      f"(nearest {'none' if first is None else f'{first / units:.1f} um'}); group {index} at "
+                      f"{reach / units:.1f} um, wire {cost:.1f} ps, setup slack {slack:.1f} ps")
+                if cost > beyond["slack_share"] * slack:
+                    raise PlanError(f"{name}: the wire to its {kind} group costs {cost:.1f} ps, more than "
+                                    f"{beyond['slack_share']:g} of its setup slack of {slack:.1f} ps")
+                for member in range(start, len(spares)):
+                    spares[member] = spares[member][:8] + (
+                        f"beyond {name} reach_um={reach / units:.3f} wire_ps={cost:.1f} slack_ps={slack:.1f}",
+                        spares[member][9])
+                extended[(name, kind)] = reach
+                index += 1
+                continue
         place_group(index, kind, register_places[name], f"cover {name}")
         index += 1
     else:

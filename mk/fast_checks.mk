@@ -6,15 +6,16 @@
 
 PYTHON ?= python3
 
-# The Vt-recovered layout, since the grade's spare plan does not close yet
-FAST_FINAL    ?= 10_recovered
+# The spare layout, the grade's last stage; its GDS is FAST_GDS
+FAST_FINAL    ?= 12_spares
+FAST_GDS      ?= $(FAST_LAYOUT)/$(if $(filter 12_spares,$(FAST_FINAL)),spares,$(if $(filter 10_recovered,$(FAST_FINAL)),recovered,final)).gds
 FAST_DATABASE  = $(FAST_LAYOUT)/$(FAST_FINAL)
 FAST_CHECKS   := $(FAST_DIR)/checks
 FAST_HANDOFF  := $(FAST_DIR)/handoff
 FAST_CHAINS   := $(FAST_LAYOUT)/reports/scan_chains.rpt
 
 .PHONY: fast-clock-report fast-scan-check fast-reset-check fast-equivalence fast-check-floorplan \
-	fast-check-spares fast-vt-report fast-handoff fast-compare-lef fast-compare-lef-faults
+	fast-check-spares fast-check-spares-faults fast-vt-report fast-handoff fast-compare-lef fast-compare-lef-faults
 
 define fast_inputs
 	@for file in $(1); do test -e $$file || { echo "$$file is missing, and the checks never start the flow"; exit 1; }; done
@@ -58,6 +59,15 @@ fast-check-spares:
 	$(PYTHON) -B flow/check_floorplan.py $(FAST_LAYOUT)/1_floorplan.def $(FAST_DATABASE).def \
 	  --spares $(FAST_SPARE_PLAN) --spare-map $(FAST_DIR)/spares/spare_map.csv
 
+# The spare checks on spoiled copies of the grade's spare layout: each fault
+# must fail (tests/spares/bad_inputs.py), the plan's beyond rule among them
+fast-check-spares-faults:
+	$(call fast_inputs,$(FAST_LAYOUT)/1_floorplan.def $(FAST_LAYOUT)/12_spares.def $(FAST_LAYOUT)/12_spares.v \
+	  $(FAST_SPARE_PLAN) $(FAST_DIR)/spares/spare_map.csv)
+	$(PYTHON) -B tests/spares/bad_inputs.py $(FAST_LAYOUT)/12_spares.def $(FAST_LAYOUT)/12_spares.v \
+	  --floorplan $(FAST_LAYOUT)/1_floorplan.def --plan $(FAST_SPARE_PLAN) --map $(FAST_DIR)/spares/spare_map.csv \
+	  --scratch $(FAST_CHECKS)/bad_spares
+
 # Vt mix and TT leakage of the grade's recovery, with release 1.3 beside it.
 # Slack comes from the stage reports unless a sign-off report.json of the
 # same DEF is given.
@@ -96,13 +106,35 @@ fast-compare-lef-faults:
 	$(PYTHON) -B tests/lef/bad_inputs.py $(FAST_LEF_REFERENCE) --scratch $(FAST_CHECKS)/bad_lefs
 
 # DRC over the whole die of the grade: seeded draws of the drc check, each in
-# a run of its own, until the lists take in every window. The grade is a new
-# layout, so no window is taken from the 678 ps design's runs.
-FAST_DRC_SEEDS ?= $(DRC_SEEDS)
+# a run of its own. The grade is a new layout, so no window is taken from the
+# 678 ps design's runs.
+#
+#   make fast-drc-cover          draws on the Vt-recovered layout (10_recovered,
+#                                recovered.gds), FAST_DRC_SEEDS; they need not
+#                                cover the die
+#   make fast-drc-cover-spares   draws on the spare layout (12_spares,
+#                                spares.gds), FAST_DRC_SEEDS_SPARES: they must
+#                                cover every window within 1 um of a spare, a
+#                                tie cell, changed fill or a tie net's wiring
+#                                (flow/eco_windows.py) and every window that
+#                                the draws on 10_recovered never drew, so that
+#                                the two sets take in the whole die
+FAST_DRC_SEEDS ?= default 1 4 8 11 12 13 17 20 21 26 35 36 40 42 43 51 52 135 151 162 174 270 5003
+FAST_DRC_SEEDS_SPARES ?=
 
-.PHONY: fast-drc-cover
+.PHONY: fast-drc-cover fast-drc-cover-spares
 fast-drc-cover:
-	$(call fast_inputs,$(FAST_DATABASE).def $(FAST_LAYOUT)/recovered.gds)
+	$(call fast_inputs,$(FAST_LAYOUT)/10_recovered.def $(FAST_LAYOUT)/recovered.gds)
 	$(MAKE) --no-print-directory drc-cover DRC_NAME=fast DRC_SEEDS="$(FAST_DRC_SEEDS)" \
-	  DRC_CONFIG=signoff/garcinia_ntt_fast.toml DRC_DEF=$(FAST_DATABASE).def \
-	  DRC_GDS=$(FAST_LAYOUT)/recovered.gds DRC_VARS= DRC_REQUIRE=--require-all
+	  DRC_CONFIG=signoff/garcinia_ntt_fast.toml DRC_DEF=$(FAST_LAYOUT)/10_recovered.def \
+	  DRC_GDS=$(FAST_LAYOUT)/recovered.gds DRC_VARS="-D final=10_recovered -D gds=recovered" DRC_REQUIRE=
+
+# The lists of make fast-drc-cover are its inputs; it does not start those runs
+fast-drc-cover-spares:
+	@test -n "$(FAST_DRC_SEEDS_SPARES)" || { echo "FAST_DRC_SEEDS_SPARES is empty: choose seeds that draw the required windows"; exit 1; }
+	$(call fast_inputs,$(FAST_LAYOUT)/12_spares.def $(FAST_LAYOUT)/spares.gds $(FAST_DIR)/spares/changed.txt \
+	  $(foreach seed,$(FAST_DRC_SEEDS),build/signoff/drc-fast/$(seed).txt))
+	$(MAKE) --no-print-directory drc-cover DRC_NAME=fast-spares DRC_SEEDS="$(FAST_DRC_SEEDS_SPARES)" \
+	  DRC_CONFIG=signoff/garcinia_ntt_fast.toml DRC_DEF=$(FAST_LAYOUT)/12_spares.def \
+	  DRC_GDS=$(FAST_LAYOUT)/spares.gds DRC_VARS="-D final=12_spares -D gds=spares" \
+	  DRC_REQUIRE="--require $(FAST_DIR)/spares/changed.txt --require-undrawn $(foreach seed,$(FAST_DRC_SEEDS),build/signoff/drc-fast/$(seed).txt)"

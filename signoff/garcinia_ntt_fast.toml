@@ -4,15 +4,14 @@ include = "signoff/garcinia_ntt_fast.limits.toml"
 design = "grade/fast/design.json"
 patience = 3
 
-# The grade's final stage is the Vt-recovered layout. Its spare plan does not
-# close on the grade's placement (five control registers at the centre of
-# the band have no free run within the plan's distance), so there is no
-# 12_spares yet; -D final=9_eco and -D gds=final judge the ECO's layout.
+# The grade's final stage is its spare layout, 12_spares, placed on the
+# Vt-recovered layout as in release 1.2. -D final=10_recovered -D
+# gds=recovered, or final=9_eco and gds=final, judge an earlier stage.
 [vars]
 layout_dir = "build/fast/layout"
 base_dir = "build/layout"
-final = "10_recovered"
-gds = "recovered"
+final = "12_spares"
+gds = "spares"
 
 [files]
 synth = "build/fast/synth/garcinia_ntt.v"

@@ -221,7 +221,39 @@ def spoil(arguments, scratch):
         kind, function, register))
     cases.append(("far", "c spare out of reach", "floorplan", (far, far_map), False,
                   "%s has no %s spare %s" % (register, kind, function)))
+
+    # (d) where the plan's beyond rule serves a register from a farther
+    # group: the group's wire made dearer than the rule allows, and the
+    # group's reason taken away, each in a copy of the map alone
+    fresh = read_map(arguments.map, plan)
+    served = [row for row in fresh if row["why"].startswith("beyond ")]
+    if served:
+        words = served[0]["why"].split()
+        slack = float(next(word for word in words if word.startswith("slack_ps=")).split("=")[1])
+        dear = "%.1f" % (float(plan["beyond"]["slack_share"]) * slack + 1)
+        dear_map = os.path.join(scratch, "dear_map.csv")
+        write_map(dear_map, fresh, {row["name"]: re.sub(r"wire_ps=\S+", "wire_ps=" + dear, row["why"])
+                                    for row in served if row["group"] == served[0]["group"]})
+        cases.append(("dear", "d wire dearer than the rule", "floorplan", (arguments.def_path, dear_map), False,
+                      "costs %s ps, more than" % dear))
+        plain_map = os.path.join(scratch, "plain_map.csv")
+        write_map(plain_map, fresh, {row["name"]: "cover " + words[1] for row in served})
+        kind = served[0]["kind"]
+        cases.append(("plain", "d beyond reason removed", "floorplan", (arguments.def_path, plain_map), False,
+                      "has no %s spare" % kind))
     return cases
+
+
+def write_map(path, rows, why):
+    """A copy of the spare map with the reasons of some spares replaced."""
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["name", "group", "kind", "function", "master", "flavour", "x_um", "y_um", "orient",
+                         "tie_net", "why"])
+        for row in rows:
+            writer.writerow([row["name"], row["group"], row["kind"], row["function"], row["master"],
+                             row["flavour"], "%.3f" % row["x_um"], "%.3f" % row["y_um"], row["orient"],
+                             row["tie_net"], why.get(row["name"], row["why"])])
 
 
 if __name__ == "__main__":
