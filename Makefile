@@ -33,10 +33,12 @@ all: place picture check-floorplan
 # the previous key and the tool command given as the argument, and no path.
 # It is rewritten only when that hash changes, so a build folder restored
 # beside a fresh checkout, or copied under another name, is taken as current.
+# Two makes may rehash one key at once (make -j signoff, CI), so each hashes
+# into a file of its own and renames it over the key.
 define update_key
 	@mkdir -p $(@D)
-	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^) | cut -d" " -f1; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$@.new.$$$$; { echo "$(1)"; sha256sum $(filter-out FORCE,$^) | cut -d" " -f1; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "$@ changed"; fi
 endef
 
 # Synthesis
@@ -83,6 +85,8 @@ $(LAYOUT_DIR)/4_place.key: $(LAYOUT_DIR)/3_scan.key $(SETUP) flow/place.tcl flow
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.key | $(LAYOUT_DIR)/3_scan.odb
 	$(call run_stage,place,4_place)
 	@cat $(LAYOUT_DIR)/reports/place.rpt
+# Written by the scan stitch, and read as an input by later stages
+$(LAYOUT_DIR)/reports/scan_chains.rpt: $(LAYOUT_DIR)/4_place.odb ;
 
 # Clock tree, routing, finishing
 $(LAYOUT_DIR)/5_cts.key: $(LAYOUT_DIR)/4_place.key $(SETUP) flow/cts.tcl FORCE
@@ -247,7 +251,15 @@ TO_FABRIC_FLAGS    ?= $(SIGNOFF_FLAGS)
 # Every run that a record names keeps its own folder until make clean
 SIGNOFF_RUNS ?= build/signoff
 
-signoff: signoff-closed signoff-recovered signoff-error-clear signoff-spares signoff-to-fabric handoff signoff-fast
+# make -j2 signoff runs the grade beside the 678 ps releases, which stay in
+# turn: each sign-off's own checks run in makes of their own, and a release's
+# Vt report reads the sign-off report of the one before.
+signoff: signoff-678 signoff-fast
+	$(MAKE) --no-print-directory fast-vt-report fast-compare-lef
+
+.PHONY: signoff-678
+signoff-678: signoff-closed .WAIT signoff-recovered .WAIT signoff-error-clear .WAIT signoff-spares .WAIT \
+	signoff-to-fabric .WAIT handoff
 
 # The netlist checks run in a second make, which finds the layout's newest
 # checkpoint only once the layout exists.
@@ -291,11 +303,15 @@ signoff-to-fabric: spares fix-map to-fabric to-fabric-gds equivalence-to-fabric 
 FAST_FLAGS ?= $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-fast release-fast
-signoff-fast: fast-recover fast-recovered-gds fast-spares fast-spares-gds
-	$(MAKE) fast-check-floorplan fast-check-spares fast-check-spares-faults fast-clock-report fast-scan-check \
-	  fast-reset-check fast-equivalence fast-vt-report
+# The grade's sign-off holds its outline to release 1.3's 13_to_fabric. Its
+# Vt report and LEF comparison read release 1.3's sign-off and views, so make
+# signoff runs them last; run alone, signoff-fast leaves them out.
+signoff-fast: fast-layout to-fabric
+	$(MAKE) fast-scan-check
+	$(MAKE) fast-check-floorplan fast-check-spares fast-check-spares-faults fast-clock-report \
+	  fast-reset-check fast-equivalence
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(FAST_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_fast
-	$(MAKE) handoff fast-handoff fast-compare-lef
+	$(MAKE) fast-handoff
 
 release-fast: signoff-fast
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RUNS)/garcinia_ntt_fast_release

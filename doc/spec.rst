@@ -816,13 +816,36 @@ the OR of the drain takes.
 Spare cells of the grade
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The grade's spares would follow release 1.2's plan on the grade's
-netlist, with the emitter's side words left out as data words. The wire
-budget gives the same distances there (15.3 um for gate groups and 25.4 um
-for flop groups, against the plan's 15 and 25 um), but the plan does not
-close on the grade's placement. Five control registers above the twiddle
-tables, the emitter's first-stage tags and the sequencer's inverse delay
-line, stand among the side registers of the north banks, and the nearest
-free run of 25 sites is up to 27.6 um from them. The grade therefore has no
-spare stage yet. Room for the spares there would take a change to the
-grade's placement.
+The grade's spares follow release 1.2's plan on the grade's netlist and its
+Vt-recovered layout, with the emitter's side words left out as data words
+(``grade/fast/spare_plan.json``). The wire budget gives the same distances
+there (15.3 um for gate groups and 25.4 um for flop groups, against the
+plan's 15 and 25 um). The stage is ``12_spares`` in the grade's layout
+folder, and it is the grade's final database.
+
+One rule is added. Two emitter tag registers above the twiddle tables
+(``u_emitter.stage_one_dest`` and ``stage_one_valid``) stand among the side
+registers of the north banks, and before any spare is placed the nearest
+free, reachable run of 25 sites is 27.6 and 26.7 um from them. No group can
+serve them within 25 um without moving cells of the routed layout. The plan
+therefore lets a register that no free place within a kind's distance can
+serve take a group at the nearest places, provided that the wire there, by
+the plan's own wire model, costs at most half the register's setup slack at
+SS. The other half stays for the fix's own logic. The plan records the
+reach, the wire and the slack in the spare map, and the spare check holds
+the layout to them.
+
+========================================  ========  ========  ==============
+Register served beyond the distance       Reach     Wire      Setup slack
+========================================  ========  ========  ==============
+``u_emitter.stage_one_dest``              27.6 um   32.7 ps   353.6 ps
+``u_emitter.stage_one_valid``             28.2 um   33.4 ps   254.8 ps
+========================================  ========  ========  ==============
+
+The plan places 867 cells in 85 groups: 51 gate groups (46 on the grid, 2
+to cover, 3 thin) and 34 flop groups (28 on the grid, 1 to cover, 2 beyond
+the distance, 3 thin), 1.28% of the 67,843 placed cells. Every listed
+register has a gate of each function within 14.3 um and a spare
+flip-flop's inverter within 23.8 um, and every one but the two above has a
+spare flip-flop within 25 um. The groups sit on fill alone and only their
+85 tie nets are routed, as in release 1.2.

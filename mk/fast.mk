@@ -79,6 +79,11 @@ FAST_STAGES := floorplan place cts route eco gds recover recovered-gds spares sp
 $(addprefix fast-,$(FAST_STAGES)): fast-%: $(FAST_SYNTH)/garcinia_ntt.v
 	$(MAKE) --no-print-directory $(FAST_LAYOUT_VARS) $*
 
+# Every stage of the grade's layout in one make, so that no stage runs twice
+.PHONY: fast-layout
+fast-layout: $(FAST_SYNTH)/garcinia_ntt.v
+	$(MAKE) --no-print-directory $(FAST_LAYOUT_VARS) recover recovered-gds spares spares-gds
+
 # Trial timing of the placed and clock-tree database with propagated clocks:
 # every failing endpoint at SS, sorted into the classes of flow/path_classes.py
 FAST_TRIAL_STAGE ?= 5_cts

@@ -49,25 +49,46 @@ gates.
 Spares
 ------
 
-The spare stage did not run. ``flow/spare_plan.py`` with release 1.2's plan
-(the emitter's side words left out as data words) derives the same
-distances on the grade's netlist, 15.3 um for gate groups and 25.4 um for
-flop groups against the plan's 15 and 25 um, but stops with registers that
-no group can reach:
+Run ``fast-spares-1`` is ``make fast-spares fast-spares-gds`` at the content
+of commit 5429ee9, at four threads. ``flow/spare_plan.py`` with the grade's
+plan (release 1.2's, with the emitter's side words left out as data words)
+derives the same distances on the grade's netlist, 15.3 um for gate groups
+and 25.4 um for flop groups against the plan's 15 and 25 um. Two registers
+have no free place for a scan flip-flop within 25 um, so the plan's beyond
+rule (the specification, section Spare cells of the grade) serves them:
 
 .. code-block:: text
 
-   spare plan: registers left beyond a distance after 200 further groups:
-   u_emitter.stage_one_dest$_DFF_P_ flops/sdff, u_emitter.stage_one_valid$_DFF_P_ flops/sdff,
-   u_sequencer.pipe_inverse[1]$_DFF_P_ flops/inv_q, ... u_sequencer.pipe_inverse[3]$_DFF_P_ gates/and2, ...
+   beyond: u_emitter.stage_one_dest$_DFF_P_ has no free place for SDFHx1_ASAP7_75t_R within 25 um
+     (nearest 27.6 um); group 75 at 27.6 um, wire 32.7 ps, setup slack 353.6 ps
+   beyond: u_emitter.stage_one_valid$_DFF_P_ has no free place for SDFHx1_ASAP7_75t_R within 25 um
+     (nearest 26.7 um); group 76 at 28.2 um, wire 33.4 ps, setup slack 254.8 ps
+   groups: 85 (flops beyond: 2, flops cover: 1, flops grid: 28, flops thin: 3, gates cover: 2,
+     gates grid: 46, gates thin: 3)
+   spares: 867 cells, of them 85 tie cells, 1.28% of the 67843 placed cells
 
-These registers sit above the twiddle tables at about (140, 150) um, among
-the side registers of the north banks, where the nearest free run of 25
-sites is up to 27.6 um away. A first attempt with the flop groups at 24 um
-(before the side words were left out, when the derived distance was 24.7
-um) failed the same way. Leaving room there needs a change to the grade's
-placement, which has not been tried, so the grade is signed off on
-``10_recovered`` and its spares are an open item.
+An earlier attempt without the rule stopped after 200 further groups, and a
+placement at a density of 0.60, to leave room there, cost 30 ps of setup
+slack at the clock tree and was dropped.
+
+The stage placed the 867 cells on fill and routed their 85 tie nets alone,
+with every other net held (``splice: wiring of 85 nets copied, 74625 nets
+as they were``). ``flow/eco_windows.py`` finds 1,238 cells and fillers
+added, 3,167 fillers removed, none resized, 85 nets rewired and 166 DRC
+windows touched.
+
+=============  =======  ===========  ===========  ==========
+Stage          Cells    Setup SS,    Hold FF,     Hold SS,
+                        ps           ps           ps
+=============  =======  ===========  ===========  ==========
+10_recovered   67,843   +8.0         +7.0         +14.1
+12_spares      68,710   +6.7         +7.0         +14.1
+=============  =======  ===========  ===========  ==========
+
+Sign-off's slack check on ``12_spares`` (run ``fast-spares-slack``, ``--only
+slack,electrical``) gives +0.30 ps of setup slack at SS, against +0.67 ps on
+``10_recovered``, and +6.87 ps of hold. With the spares the block is 7.5%
+SLVT and 67.8% RVT by the stage's count.
 
 Pictures
 --------
