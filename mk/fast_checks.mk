@@ -68,23 +68,30 @@ fast-check-spares-faults:
 	  --floorplan $(FAST_LAYOUT)/1_floorplan.def --plan $(FAST_SPARE_PLAN) --map $(FAST_DIR)/spares/spare_map.csv \
 	  --scratch $(FAST_CHECKS)/bad_spares
 
-# Vt mix and TT leakage of the grade's recovery, with release 1.3 beside it.
+# Vt mix and TT leakage of the grade's recovery, with release 1.3 beside it, and
+# of its spares against the recovery.
 # Slack comes from the stage reports unless a sign-off report.json of the
 # same DEF is given.
 FAST_SIGNOFF_BEFORE ?=
 FAST_SIGNOFF_AFTER  ?=
+FAST_SIGNOFF_SPARES ?= $(wildcard build/signoff/garcinia_ntt_fast/report.json)
 FAST_VT_REFERENCE   ?= build/layout/13_to_fabric.def
 FAST_VT_OPTIONS      = $(strip $(if $(FAST_SIGNOFF_BEFORE),--signoff-before $(FAST_SIGNOFF_BEFORE)) \
 	$(if $(FAST_SIGNOFF_AFTER),--signoff-after $(FAST_SIGNOFF_AFTER)) \
 	$(if $(FAST_VT_REFERENCE),--reference $(FAST_VT_REFERENCE) --signoff-reference $(SIGNOFF_TO_FABRIC)))
 
 fast-vt-report:
-	$(call fast_inputs,$(FAST_LAYOUT)/9_eco.def $(FAST_LAYOUT)/10_recovered.def $(FAST_VT_REFERENCE) \
-	  $(FAST_LAYOUT)/reports/9_eco.rpt $(FAST_LAYOUT)/reports/10_recovered.rpt)
+	$(call fast_inputs,$(FAST_LAYOUT)/9_eco.def $(FAST_LAYOUT)/10_recovered.def $(FAST_LAYOUT)/12_spares.def \
+	  $(FAST_VT_REFERENCE) $(FAST_LAYOUT)/reports/9_eco.rpt $(FAST_LAYOUT)/reports/10_recovered.rpt \
+	  $(FAST_LAYOUT)/reports/12_spares.rpt)
 	@mkdir -p $(FAST_CHECKS)
 	$(PYTHON) -B flow/vt_report.py $(FAST_LAYOUT)/9_eco.def $(FAST_LAYOUT)/10_recovered.def \
 	  --flow-before $(FAST_LAYOUT)/reports/9_eco.rpt --flow-after $(FAST_LAYOUT)/reports/10_recovered.rpt \
 	  $(FAST_VT_OPTIONS) -o $(FAST_CHECKS)/vt_report.rst
+	$(PYTHON) -B flow/vt_report.py $(FAST_LAYOUT)/10_recovered.def $(FAST_LAYOUT)/12_spares.def --spares \
+	  --release-1-0 $(FAST_LAYOUT)/9_eco.def --signoff-1-0 "" \
+	  --flow-before $(FAST_LAYOUT)/reports/10_recovered.rpt --flow-after $(FAST_LAYOUT)/reports/12_spares.rpt \
+	  $(if $(FAST_SIGNOFF_SPARES),--signoff-after $(FAST_SIGNOFF_SPARES)) -o $(FAST_CHECKS)/vt_report_spares.rst
 
 # Hand-off views, every corner and mode in a session of its own, with the
 # grade's constraints
