@@ -53,7 +53,8 @@ foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {[regexp {^u_(ingress|sequencer|emitter)\.} $name]
       && [string match SDFH* [[$inst getMaster] getName]]
-      && [string first {_data[} $name] < 0} {
+      && [string first {_data[} $name] < 0
+      && !([info exists ::env(PICTURE_EXCLUDE)] && [regexp $::env(PICTURE_EXCLUDE) $name])} {
     lappend registers [$inst getName]
   }
 }

@@ -114,12 +114,15 @@ ci-fast-placed:
 	$(PYTHON) flow/check_floorplan.py $(FAST_LAYOUT)/1_floorplan.def $(FAST_LAYOUT)/4_place.def
 	signoff run $(FAST_CONFIG) --early $(FAST_LAYOUT)/4_place.def --out build/signoff/fast-early
 
-# Pictures of the grade: placement, clock tree and SRAM data wiring
+# Pictures of the grade: placement, spares, clock tree and SRAM data wiring
 .PHONY: fast-pictures
 fast-pictures:
 	@mkdir -p runs/fast build/fast/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FAST_LAYOUT))/4_place.def PICTURE=$(CURDIR)/runs/fast/placed.png \
 	  $(VIEWER) -exit flow/picture.tcl > build/fast/pictures/placed.log 2>&1 && test -s runs/fast/placed.png \
 	  || { tail -n 20 build/fast/pictures/placed.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FAST_LAYOUT))/12_spares.def PICTURE=$(CURDIR)/runs/fast/spares.png \
+	  PICTURE_EXCLUDE='stage_one_(west|east)\[' $(VIEWER) -exit flow/picture_spares.tcl > build/fast/pictures/spares.log 2>&1 \
+	  && test -s runs/fast/spares.png || { tail -n 20 build/fast/pictures/spares.log; exit 1; }
 	$(MAKE) --no-print-directory routed-picture clock-picture LAYOUT_DIR=$(FAST_LAYOUT) \
 	  PICTURE_DESIGN=$(FAST_FINAL) PICTURE_DIR=runs/fast PICTURE_LOGS=build/fast/pictures
