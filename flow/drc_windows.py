@@ -111,9 +111,10 @@ def main():
     parser.add_argument("--require", metavar="FILE",
                         help="fail unless the windows that flow/changed_windows.py or "
                              "flow/eco_windows.py wrote to FILE are covered (the others are not required)")
-    parser.add_argument("--require-undrawn", metavar="LIST", nargs="+",
-                        help="with --require: fail unless the windows that these saved lists, the draws of an "
-                             "earlier stage of the same layout, never drew are covered as well")
+    parser.add_argument("--require-undrawn", metavar="LIST", action="append",
+                        help="with --require: fail unless the windows that the saved lists given so (once "
+                             "each), the draws of an earlier stage of the same layout, never drew are covered "
+                             "as well")
     parser.add_argument("--map", action="store_true",
                         help="print the die's windows, north row first, with the "
                              "number of runs that drew each (+ for over 9, . for none)")

@@ -144,4 +144,4 @@ fast-drc-cover-spares:
 	$(MAKE) --no-print-directory drc-cover DRC_NAME=fast-spares DRC_SEEDS="$(FAST_DRC_SEEDS_SPARES)" \
 	  DRC_CONFIG=signoff/garcinia_ntt_fast.toml DRC_DEF=$(FAST_LAYOUT)/12_spares.def \
 	  DRC_GDS=$(FAST_LAYOUT)/spares.gds DRC_VARS="-D final=12_spares -D gds=spares" \
-	  DRC_REQUIRE="--require $(FAST_DIR)/spares/changed.txt --require-undrawn $(foreach seed,$(FAST_DRC_SEEDS),build/signoff/drc-fast/$(seed).txt)"
+	  DRC_REQUIRE="--require $(FAST_DIR)/spares/changed.txt $(foreach seed,$(FAST_DRC_SEEDS),--require-undrawn build/signoff/drc-fast/$(seed).txt)"
