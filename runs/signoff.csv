@@ -31,19 +31,19 @@ garcinia_ntt_error_clear,timed_endpoints,47338
 garcinia_ntt_error_clear,wire_length_um,1.38023e+06
 garcinia_ntt_fast,bench_cycles_per_block,64
 garcinia_ntt_fast,bench_lanes,4
-garcinia_ntt_fast,cell_area_um2,9902.46
+garcinia_ntt_fast,cell_area_um2,9987.72
 garcinia_ntt_fast,core_area_um2,29772.9
 garcinia_ntt_fast,die_area_um2,58273.5
 garcinia_ntt_fast,excepted_endpoints,0
 garcinia_ntt_fast,exceptions,1
-garcinia_ntt_fast,hold_slack_ns,0.006865
+garcinia_ntt_fast,hold_slack_ns,0.00687
 garcinia_ntt_fast,lane_cycles_per_block,256
 garcinia_ntt_fast,period_ns,0.625
-garcinia_ntt_fast,power_mw,201.736
-garcinia_ntt_fast,setup_slack_ns,0.000669
+garcinia_ntt_fast,power_mw,201.751
+garcinia_ntt_fast,setup_slack_ns,0.000298
 garcinia_ntt_fast,synth_cells,48987
 garcinia_ntt_fast,timed_endpoints,50492
-garcinia_ntt_fast,wire_length_um,1.40049e+06
+garcinia_ntt_fast,wire_length_um,1.40142e+06
 garcinia_ntt_recovered,bench_cycles_per_block,64
 garcinia_ntt_recovered,bench_lanes,4
 garcinia_ntt_recovered,cell_area_um2,9322.71
