@@ -1,12 +1,12 @@
 Sign-off of the 1.6 GHz grade
 =============================
 
-The grade is signed off on its Vt-recovered layout (``10_recovered`` in
-``build/fast/layout``) under the grade's locked limits, with
+The grade is signed off on its spare layout (``12_spares`` in
+``build/fast/layout``), the Vt-recovered layout with 867 spare and tie
+cells, under the grade's locked limits with
 ``signoff/garcinia_ntt_fast.toml``. Its RTL is the grade's patch as
 committed in d0752ad, frozen since the first whole sign-off run called for
-no change. All runs below are in the working build, at four layout threads;
-no clean checkout of a release commit has run them yet.
+no change. The runs below are in the working build, at four layout threads.
 
 Runs
 ----
@@ -17,32 +17,40 @@ Run                  Commit    Verdict
 fast-recovered-1     1eaeba3   SIGNOFF FAIL, 30 passed; failed: record (no
                                recorded figures yet), the first whole run,
                                with ``-D final=10_recovered -D gds=recovered``
-fast-record          70d5f29   SIGNOFF PASS with ``--record``, 30 passed; not
-                     +wt       applicable: antenna, rebuilt, levels, record
-fast-release         f88a7c0   SIGNOFF PASS with ``--release`` in its own
-                               folder (build/signoff/garcinia_ntt_fast_release),
-                               31 passed; record 17 of 17, faults 11 of 11,
-                               goals 2 of 2
+fast-record          70d5f29   SIGNOFF PASS with ``--record`` on
+                     +wt       ``10_recovered``, 30 passed
+fast-release         f88a7c0   SIGNOFF PASS with ``--release`` on
+                               ``10_recovered``, 31 passed; record 17 of 17
+fast-spares-slack    5429ee9   ``--only slack,electrical`` on ``12_spares``:
+                     +wt       setup +0.30 ps, hold +6.87 ps, both passed
+fast-spares-record   5429ee9   SIGNOFF PASS with ``--record`` on
+                               ``12_spares``, 30 passed; not applicable:
+                               antenna, rebuilt, levels, record
 ===================  ========  ==============================================
 
-The working tree of fast-record held documents and make targets only; the
-configuration, limits, design file, RTL patch and layout were those of
-70d5f29, which differs from 1eaeba3 only in making 10_recovered the
-configuration's default. f88a7c0 commits the recorded figures. All three
-runs gave the same figures.
+The first three runs judged ``10_recovered``, before the grade had spares.
+The working tree of fast-spares-slack held the configuration of 5429ee9
+given as ``-D final=12_spares -D gds=spares``. fast-spares-record ran the
+committed configuration of 5429ee9, and 32d4d93 commits its figures.
 
 .. code-block:: text
 
-   PASS  frozen       9 of 9 items passed, 371 s
-   PASS  slack        36 of 36 items passed, 386 s
-   PASS  rtl          7 of 7 items passed, 793 s
-   PASS  gatesim      24 of 24 items passed, 2024 s
-   PASS  mutants      2 of 2 items passed, 2448 s
-   PASS  drc          3 of 3 items passed, 2649 s
-   PASS  faults       11 of 11 items passed, 394 s
-   figures: synth_cells=48987 die_area_um2=58273 power_mw=201.74 period_ns=0.625
-     setup_slack_ns=0.000669 hold_slack_ns=0.006865 lane_cycles_per_block=256
+   PASS  frozen       9 of 9 items passed
+   PASS  slack        36 of 36 items passed, 619 s
+   PASS  rtl          7 of 7 items passed, 1246 s
+   PASS  ir           2 of 2 items passed, 2264 s
+   PASS  gatesim      24 of 24 items passed, 2400 s
+   PASS  mutants      2 of 2 items passed, 2752 s
+   PASS  drc          3 of 3 items passed, 2800 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: synth_cells=48987 die_area_um2=58273 cell_area_um2=9987.7 power_mw=201.75
+     period_ns=0.625 setup_slack_ns=0.000298 hold_slack_ns=0.00687 lane_cycles_per_block=256
    SIGNOFF PASS garcinia_ntt_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The spares cost 0.37 ps of setup slack on the worst path, which they do
+not touch (+0.67 ps on ``10_recovered``). The tie nets and the fill they
+replace change the extracted coupling near it. The cause was not traced
+further. Power moves by 0.01 mW and the IR drop not at all.
 
 The layout that these runs judge is reproducible from committed files: the
 clean clone of CI run ci-14 (f88a7c0) rebuilt the grade's ``9_eco`` and, with
@@ -55,33 +63,35 @@ Drop-in check
 The frozen table holds the grade to release 1.3's ``13_to_fabric``. On the
 grade's first whole run it printed, item by item: ports, pins, pin_order,
 outline, layer/M8, layer/V8, layer/M9, layer/V9 and layer/Pad, each with 0
-changes. The grade therefore takes release 1.3's place on the die with the
-same pins and power feed.
+changes, and fast-spares-record printed the same. The grade therefore takes
+release 1.3's place on the die with the same pins and power feed.
 
 Worst paths
 -----------
 
 .. code-block:: text
 
-   setup/func/SS   +0.67 ps  out_ready to u_emitter.credit[0]$_DFF_P_/D
-   setup/func/SS   +2.1 ps   out_ready to u_emitter.credit[2]
-   setup/func/SS   +8.4 ps   g_bank[3].u_bank.u_macro to u_emitter.stage_one_east[50]
+   setup/func/SS   +0.30 ps  out_ready to u_emitter.credit[0]$_DFF_P_/D
+   setup/func/TT   +90.9 ps  out_ready to u_emitter.credit[2]$_DFF_P_/D
    hold/func/FF    +6.87 ps  u_crossbar.lower_high[54] to u_twiddle.u_multiply.partial[4][32] (SI)
    hold/func/SS    +14.5 ps  u_twiddle.high_value[3] to u_twiddle.u_multiply.partial[3][29] (SI)
-   port_skew/func  13.9 ps   of at most 31.25 ps, 0 of 568 port registers over
-   ir              2.59%     VDD and VSS, of at most 3%
+   ir              2.59%     VDD (18.1 mV) and VSS (18.2 mV), of at most 3%
 
-Every worst setup path now starts at ``out_ready`` and ends at the emitter's
+Every worst setup path starts at ``out_ready`` and ends at the emitter's
 credit and skid counters, plain registers whose data pins are timed against
-the registers' mean clock. No path ends at a clock gate's enable. The bank
-reads into the emitter's side registers have 8.4 ps.
+the registers' mean clock. No path ends at a clock gate's enable. On
+``10_recovered`` (fast-record) the next paths were ``out_ready`` to
+``credit[2]`` at +2.1 ps and the bank reads into the emitter's side
+registers at +8.4 ps.
 
 Own checks
 ----------
 
-Run ``fast-checks-1`` is the project's own checks on the same
-``10_recovered`` (``mk/fast_checks.mk``, at 76f57d6 with the checks' files
-in the working tree, as committed in 1eaeba3):
+Run ``fast-checks-2`` is the project's own checks on ``12_spares``
+(``mk/fast_checks.mk`` at 5429ee9, the Vt report's second part at a31f680).
+The hand-off views and the LEF comparison are from run ``fast-checks-1`` on
+``10_recovered`` (at 76f57d6 with the checks' files of 1eaeba3), and the
+release build writes them again from ``12_spares``.
 
 ============================  ===============================================
 Check                         Result
@@ -89,21 +99,26 @@ Check                         Result
 Clock report                  insertion 288.1 ps and skew 41.2 ps at SS,
                               189.8 and 30.1 ps at FF, 223.0 and 33.3 ps at TT
 Scan shift                    20 chains, 9,973 flops, SCAN PASS, on the
-                              grade's own chain report
+                              grade's own chain report, 867 spares set aside
 Reset                         RESET PASS
 Equivalence with the RTL      EQUIVALENT (the grade's copy in build/fast/src)
 Floorplan and scan targets    utilization 62.2%, 20 chains of 498 to 499
-                              flops, 5 passed
-Vt and TT leakage             SLVT 6.4%, RVT 68.6%, 0.1506 mW (9_eco 20.0%,
-                              52.4%, 0.2956 mW; release 1.3 9.0%, 65.5%,
-                              0.1766 mW)
-Hand-off views                VIEWS PASS, 563 ports, both corners
+                              flops
+Spare check                   867 cells in 85 groups held to the plan and
+                              the spare map, 695 listed registers, 6 passed;
+                              two registers served under the beyond rule
+                              (27.6 and 28.2 um)
+Spare check, bad inputs       9 of 9 cases fail as they should, among them a
+                              beyond group whose wire costs more than the
+                              rule allows and a map without the rule's reason
+Vt and TT leakage             12_spares: SLVT 7.5%, RVT 67.8%, 0.1606 mW;
+                              10_recovered 6.4%, 68.6%, 0.1506 mW; 9_eco
+                              20.0%, 52.4%, 0.2956 mW; release 1.3 9.0%,
+                              65.5%, 0.1766 mW
+Hand-off views (10_recovered) VIEWS PASS, 563 ports, both corners
 LEF against release 1.3's     LEF SAME: size, pin names, directions and pin
-                              shapes (565 pins, 617 rectangles)
+(10_recovered)                shapes (565 pins, 617 rectangles)
 ============================  ===============================================
-
-The spare check did not run, because the grade has no spares (the layout
-record says why).
 
 DRC
 ---

@@ -91,3 +91,8 @@ fast-release,f88a7c0,sign-off,+0.7,0,+6.9,,0,9902.5,48987,"grade with --release 
 to-fabric-bench-2,701e5db+wt,bench,,,,,,,,"signoff --only lock,bench on release 1.3's configuration, for its test lengths beside the grade's: workload 18,229 and multipass 16,371 and 21,615 cycles in both; single 11,350 against the grade's 11,450; columns 14,937 against 14,927; errors 33,938 against 33,942"
 ci14-recover,f88a7c0,10_recovered,,,,,,,,"make fast-recover in the clean clone of ci-14: the grade's 9_eco DEF (sha256 bb1f0097...) and 10_recovered DEF (a2b4846a...) equal the working build's byte for byte, the 678 ps 9_eco (e8c85019...) equals release-4's"
 drc-fast,70d5f29..c280dcc,drc,,,,,0,,,"make fast-drc-cover on the grade's 10_recovered: 24 seeded draws (default 1 4 8 11 12 13 17 20 21 26 35 36 40 42 43 51 52 135 151 162 174 270 5003), each PASS with no judged marker; 488 of 616 windows drawn, 128 not drawn; seeds 31 34 69 stopped unfinished"
+fast-spares-1,5429ee9,12_spares,+6.7,0,+7.0,,,,68710,"make fast-spares fast-spares-gds on the grade's 10_recovered: the plan's beyond rule serves u_emitter.stage_one_dest and stage_one_valid from flop groups at 27.6 and 28.2 um (wire 32.7 and 33.4 ps against 353.6 and 254.8 ps of slack); 867 cells in 85 groups on fill; 85 tie nets routed with every other net held; 166 DRC windows touched"
+fast-spares-slack,5429ee9+wt,sign-off (slack),+0.3,0,+6.9,,,,,"signoff --only slack,electrical on the grade's 12_spares: setup +0.30 ps at SS (out_ready to u_emitter.credit[0]; +0.67 ps on 10_recovered), hold +6.87 ps at FF"
+fast-checks-2,5429ee9,own checks,,,,,,,,"the grade's own checks on 12_spares: spare check 6 passed and its bad inputs 9 of 9 (two new for the beyond rule), clock 288.1/41.2 ps SS and 189.8/30.1 ps FF, SCAN PASS (20 chains, 9,973 flops, 867 spares set aside), RESET PASS, equivalence EQUIVALENT, Vt report"
+fast-spares-record,5429ee9,sign-off,+0.3,0,+6.9,,0,9987.7,48987,"grade's 12_spares with --record: SIGNOFF PASS 30 passed; power 201.75 mW; IR 2.59%; frozen 9 of 9; faults 11 of 11; worst setup out_ready to u_emitter.credit[0]"
+ci-15,b18320c,9_eco,+13.7,0,+7.1,,0,,65475,"make ci in a clean clone with an empty HOME (.ci/run), with the make -j2 sign-off structure and the race-safe content keys: ended after 1,631 s with no error in its log (the exit code was not captured) while the grade's record sign-off and a DRC draw shared the machine; flow figures are the 678 ps 9_eco stage report"
