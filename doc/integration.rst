@@ -112,8 +112,10 @@ take the grade in the same place with no change to its floorplan, its
 routing over the block or its bumps.
 
 What differs is timing, power and a few cycles of latency. The grade's
-timing models come from its own database (``make fast-handoff``, each
-corner in a session of its own):
+timing models come from its own final database, ``12_spares`` (``make
+fast-handoff``, each corner in a session of its own, in the build of run
+release-5; the spares left every figure below as it was on
+``10_recovered``):
 
 ==================================  ======================  ======================
 Figure (SS, then FF)                release 1.3 (678 ps)    the grade (625 ps)

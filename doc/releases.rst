@@ -9,8 +9,8 @@ The newest release comes first below.
 =======  ==================  ============  =======================================
 Release  Stage               Sign-off run  Change
 =======  ==================  ============  =======================================
-2.0      ``10_recovered``    fast-record   the 625 ps grade (not yet released)
-         (``build/fast``)
+2.0      ``12_spares``       release-5     the 625 ps grade with 867 spare and tie
+         (``build/fast``)                  cells (not yet released)
 1.3      ``13_to_fabric``    release-4     bit 9 of the pass setup, in metal alone
 1.2      ``12_spares``       release-3     702 spare cells and 75 tie cells
 1.1      ``11_error_clear``  release-2     the error clear, a functional ECO
@@ -27,11 +27,18 @@ moves the inverse transform's halving out of the lanes' first stage, and
 takes ``out_ready`` off every clock-gate enable. The specification gives the
 changes in section The 1.6 GHz grade, the trial that led to them is in
 ``runs/fast_trial.rst``, and the layout and sign-off in
-``runs/fast_layout.rst`` and ``runs/fast_signoff.rst``. Its sign-off passes
-in the working build (run ``fast-record``, setup +0.7 ps, hold +6.9 ps), but
-the grade has no spare cells yet, its DRC has not drawn every window, and
-no clean build of a release commit has signed it off, so release 1.3 stays
-the product.
+``runs/fast_layout.rst`` and ``runs/fast_signoff.rst``.
+
+Its final database is ``12_spares``: release 1.2's spare plan on the grade's
+netlist and Vt-recovered layout, 867 cells in 85 groups, with one rule
+added for two emitter registers that have no free place for a spare
+flip-flop within 25 um (the specification, section Spare cells of the
+grade). ``make -j2 signoff`` in one clean checkout of the release commit
+32d4d93 rebuilt and signed off every configuration, and run ``release-5``
+passed the release bars on the grade in that build (setup +0.3 ps, hold
++6.9 ps, ``runs/release_5.rst``). The seeded DRC runs have not yet drawn
+every window of the grade's final layout, so release 1.3 stays the
+product.
 
 Release 1.3
 -----------

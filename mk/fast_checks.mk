@@ -127,7 +127,9 @@ fast-compare-lef-faults:
 #                                the draws on 10_recovered never drew, so that
 #                                the two sets take in the whole die
 FAST_DRC_SEEDS ?= default 1 4 8 11 12 13 17 20 21 26 35 36 40 42 43 51 52 135 151 162 174 270 5003
-FAST_DRC_SEEDS_SPARES ?=
+# Chosen greedily from draws read by flow/drc_screen.py (runs/fast_drc_draws.txt),
+# each for the most required windows not yet drawn; they do not cover them all yet
+FAST_DRC_SEEDS_SPARES ?= 17 18 68 110 144 34 95 336 114 31 196 2 105 88 69
 
 .PHONY: fast-drc-cover fast-drc-cover-spares
 fast-drc-cover:

@@ -123,18 +123,37 @@ LEF against release 1.3's     LEF SAME: size, pin names, directions and pin
 DRC
 ---
 
-The grade is a new layout, so its windows are drawn afresh: ``make
-fast-drc-cover`` runs seeded draws of the drc check on ``10_recovered``
-(``recovered.gds``), one run each at four cores, with the closed layout's
-seed list. Run ``drc-fast`` is the 24 draws that ended in this session:
-the default draw and seeds 1, 4, 8, 11, 12, 13, 17, 20, 21, 26, 35, 36, 40,
-42, 43, 51, 52, 135, 151, 162, 174, 270 and 5003, at 70d5f29 to c280dcc (no
-input of the check changed between them). Each passed: 258 rules ran, and
-no marker lies in a rule that the check judges.
+The grade is a new layout, so its windows are drawn afresh, one seeded run
+of the drc check at a time (``--only drc``, four threads, 20 to 35
+minutes). No run found a marker of a rule that the check judges.
 
-Together they drew 488 of the die's 616 windows. The other 128, most of them
-over the bank SRAMs and the twiddle tables, which the draw seldom picks, are
-not drawn, so the grade's DRC is not complete. ``runs/fast_drc_windows.txt``
-(written by ``flow/drc_windows.py``) gives each window's count and the
-windows missing. Three more draws (seeds 31, 34 and 69) were stopped
-unfinished when the session ended and count for nothing.
+Run ``drc-fast`` is the 24 draws of ``make fast-drc-cover`` on
+``10_recovered`` (``recovered.gds``), with the closed layout's seed list:
+the default draw and seeds 1, 4, 8, 11, 12, 13, 17, 20, 21, 26, 35, 36, 40,
+42, 43, 51, 52, 135, 151, 162, 174, 270 and 5003, at 70d5f29 to c280dcc.
+They drew 488 of the die's 616 windows (``runs/fast_drc_windows.txt``).
+
+The spares changed 166 windows (``flow/eco_windows.py``: every window
+within 1 um of a spare, a tie cell, changed fill or a tie net's wiring).
+The other windows of ``12_spares`` hold the same shapes as in
+``10_recovered``. ``make fast-drc-cover-spares`` therefore needs, on
+``12_spares``, the 166 changed windows and the 128 that the draws on
+``10_recovered`` never drew, 282 in all.
+
+The draw of a seed depends on the layout, but the spares left it as it was
+for every seed tried on both, so the seeds were chosen from draws read
+without running the deck: ``flow/drc_screen.py`` starts a run, waits until
+its clips are written and its deck has started, lists the windows and stops
+it, in about 3 minutes on one core. The draws of 60 seeds read so, and seed 17 from its full run, are in
+``runs/fast_drc_draws.txt``, and for the 14 seeds that also had a full run
+both lists are the same. Each full run was chosen for the most required
+windows not yet drawn.
+
+Run ``drc-fast-spares`` is the 15 full runs on ``12_spares``
+(``spares.gds``) at 5429ee9 to 3cf528d (no input of the check changed
+between them): seeds 17, 18, 68, 110, 144, 34, 95, 336, 114, 31, 196, 2,
+105, 88 and 69, each PASS. They drew 226 of the 282 required windows
+(``runs/fast_spares_drc_windows.txt``), so 56 windows of the grade's final
+layout, most of them at the die's edges and over the SRAMs, are not yet
+drawn, and the grade's DRC is not complete. The screened draws cover every
+one of them, with about 30 more full runs.

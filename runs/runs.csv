@@ -96,3 +96,12 @@ fast-spares-slack,5429ee9+wt,sign-off (slack),+0.3,0,+6.9,,,,,"signoff --only sl
 fast-checks-2,5429ee9,own checks,,,,,,,,"the grade's own checks on 12_spares: spare check 6 passed and its bad inputs 9 of 9 (two new for the beyond rule), clock 288.1/41.2 ps SS and 189.8/30.1 ps FF, SCAN PASS (20 chains, 9,973 flops, 867 spares set aside), RESET PASS, equivalence EQUIVALENT, Vt report"
 fast-spares-record,5429ee9,sign-off,+0.3,0,+6.9,,0,9987.7,48987,"grade's 12_spares with --record: SIGNOFF PASS 30 passed; power 201.75 mW; IR 2.59%; frozen 9 of 9; faults 11 of 11; worst setup out_ready to u_emitter.credit[0]"
 ci-15,b18320c,9_eco,+13.7,0,+7.1,,0,,65475,"make ci in a clean clone with an empty HOME (.ci/run), with the make -j2 sign-off structure and the race-safe content keys: ended after 1,631 s with no error in its log (the exit code was not captured) while the grade's record sign-off and a DRC draw shared the machine; flow figures are the 678 ps 9_eco stage report"
+signoff-22,32d4d93,sign-off,+19.1,0,+7.0,,0,9322.7,49575,"release build: make -j2 signoff in one clean checkout of 32d4d93; closed layout 9_eco: SIGNOFF PASS 29 passed, lock and record compared"
+signoff-23,32d4d93,sign-off,+8.9,0,+6.9,,0,9322.7,49575,"release build: release 1.0 (10_recovered): SIGNOFF PASS 30 passed, record 17 of 17"
+signoff-24,32d4d93,sign-off,+8.9,0,+6.9,,0,,,"release build: release 1.1 (11_error_clear): SIGNOFF PASS 31 passed, record 17 of 17, faults 4 of 4"
+signoff-25,32d4d93,sign-off,+8.7,0,+6.9,,0,,,"release build: release 1.2 (12_spares): SIGNOFF PASS 31 passed, record 17 of 17, faults 4 of 4"
+signoff-26,32d4d93,sign-off,+8.7,0,+6.9,,0,,,"release build: release 1.3 (13_to_fabric): SIGNOFF PASS 31 passed, record 17 of 17, faults 8 of 8; every DEF of build/layout equals release-4's byte for byte"
+signoff-27,32d4d93,sign-off,+0.3,0,+6.9,,0,9987.7,48987,"release build: the grade's 12_spares, beside the 678 ps runs: SIGNOFF PASS 31 passed, record 17 of 17, faults 11 of 11; DEFs equal the working build's"
+release-5,32d4d93,sign-off,+0.3,0,+6.9,,0,9987.7,48987,"signoff run --release on the grade in the release build, in its own --out folder: SIGNOFF PASS 31 passed, record 17 of 17, faults 11 of 11, frozen 9 of 9, goals 2 of 2"
+drc-fast-spares,5429ee9..3cf528d,drc,,,,,0,,,"make fast-drc-cover-spares on the grade's 12_spares: 15 seeded draws (17 18 68 110 144 34 95 336 114 31 196 2 105 88 69), each PASS with no judged marker; 226 of the 282 required windows (166 changed by the spares, 128 never drawn on 10_recovered) drawn, 56 not drawn"
+drc-screen-fast,5429ee9..3cf528d,drc (draw only),,,,,,,,"flow/drc_screen.py on 12_spares: the draws of 60 seeds read without the deck (runs/fast_drc_draws.txt, with seed 17 from its full run); for the 14 seeds with a full run too, both lists are the same"
