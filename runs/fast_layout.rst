@@ -67,6 +67,10 @@ rule (the specification, section Spare cells of the grade) serves them:
      gates grid: 46, gates thin: 3)
    spares: 867 cells, of them 85 tie cells, 1.28% of the 67843 placed cells
 
+With the rule's share set to 0.05 in a copy of the plan, the plan stops as
+it should (``the wire to its flops group costs 32.7 ps, more than 0.05 of
+its setup slack of 353.6 ps``), and the spare check's bad inputs include a
+group whose recorded wire is dearer than the rule allows.
 An earlier attempt without the rule stopped after 200 further groups, and a
 placement at a density of 0.60, to leave room there, cost 30 ps of setup
 slack at the clock tree and was dropped.

@@ -89,9 +89,9 @@ Own checks
 
 Run ``fast-checks-2`` is the project's own checks on ``12_spares``
 (``mk/fast_checks.mk`` at 5429ee9, the Vt report's second part at a31f680).
-The hand-off views and the LEF comparison are from run ``fast-checks-1`` on
-``10_recovered`` (at 76f57d6 with the checks' files of 1eaeba3), and the
-release build writes them again from ``12_spares``.
+The hand-off views and the LEF comparison are from the release build
+(``runs/release_5.rst``), which ran every one of these checks again with the
+same results.
 
 ============================  ===============================================
 Check                         Result
@@ -115,9 +115,10 @@ Vt and TT leakage             12_spares: SLVT 7.5%, RVT 67.8%, 0.1606 mW;
                               10_recovered 6.4%, 68.6%, 0.1506 mW; 9_eco
                               20.0%, 52.4%, 0.2956 mW; release 1.3 9.0%,
                               65.5%, 0.1766 mW
-Hand-off views (10_recovered) VIEWS PASS, 563 ports, both corners
+Hand-off views                VIEWS PASS, 563 ports, 3,376 tables at SS and
+                              at FF (release build, from 12_spares)
 LEF against release 1.3's     LEF SAME: size, pin names, directions and pin
-(10_recovered)                shapes (565 pins, 617 rectangles)
+                              shapes, 565 pins (release build)
 ============================  ===============================================
 
 DRC
@@ -147,7 +148,9 @@ its clips are written and its deck has started, lists the windows and stops
 it, in about 3 minutes on one core. The draws of 60 seeds read so, and seed 17 from its full run, are in
 ``runs/fast_drc_draws.txt``, and for the 14 seeds that also had a full run
 both lists are the same. Each full run was chosen for the most required
-windows not yet drawn.
+windows not yet drawn. Given a configuration that does not exist, the
+screen stops with ``the run of seed 1 ended (exit 2) before its deck
+started``.
 
 Run ``drc-fast-spares`` is the 15 full runs on ``12_spares``
 (``spares.gds``) at 5429ee9 to 3cf528d (no input of the check changed
