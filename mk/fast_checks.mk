@@ -138,6 +138,13 @@ fast-drc-cover:
 	  DRC_CONFIG=signoff/garcinia_ntt_fast.toml DRC_DEF=$(FAST_LAYOUT)/10_recovered.def \
 	  DRC_GDS=$(FAST_LAYOUT)/recovered.gds DRC_VARS="-D final=10_recovered -D gds=recovered" DRC_REQUIRE=
 
+# Every seed's draw on 12_spares, from flow/drc_screen.py's lists in
+# build/signoff/drc-fast-screen and the full runs' lists, into
+# runs/fast_drc_draws.txt; a seed with both must draw the same windows
+.PHONY: fast-drc-draws
+fast-drc-draws:
+	$(PYTHON) -B flow/drc_draws.py runs/fast_drc_draws.txt build/signoff/drc-fast-screen build/signoff/drc-fast-spares
+
 # The lists of make fast-drc-cover are its inputs; it does not start those runs
 fast-drc-cover-spares:
 	@test -n "$(FAST_DRC_SEEDS_SPARES)" || { echo "FAST_DRC_SEEDS_SPARES is empty: choose seeds that draw the required windows"; exit 1; }
