@@ -10,15 +10,15 @@ The newest release comes first below.
 Release  Stage               Sign-off run  Change
 =======  ==================  ============  =======================================
 2.0      ``12_spares``       release-5     the 625 ps grade with 867 spare and tie
-         (``build/fast``)                  cells (not yet released)
+         (``build/fast``)                  cells
 1.3      ``13_to_fabric``    release-4     bit 9 of the pass setup, in metal alone
 1.2      ``12_spares``       release-3     702 spare cells and 75 tie cells
 1.1      ``11_error_clear``  release-2     the error clear, a functional ECO
 1.0      ``10_recovered``    release-1     the Vt-recovered layout
 =======  ==================  ============  =======================================
 
-Release 2.0 (not yet released)
-------------------------------
+Release 2.0
+-----------
 
 Release 2.0 is the 1.6 GHz grade: release 1.3's function at 625 ps at SS in
 release 1.3's outline, with the same pins and power grid. Its RTL adds a
@@ -36,9 +36,11 @@ flip-flop within 25 um (the specification, section Spare cells of the
 grade). ``make -j2 signoff`` in one clean checkout of the release commit
 32d4d93 rebuilt and signed off every configuration, and run ``release-5``
 passed the release bars on the grade in that build (setup +0.3 ps, hold
-+6.9 ps, ``runs/release_5.rst``). The seeded DRC runs have not yet drawn
-every window of the grade's final layout, so release 1.3 stays the
-product.
++6.9 ps, ``runs/release_5.rst``). The seeded DRC runs drew every window
+of the grade's final layout, or of ``10_recovered`` where the spares left
+it unchanged, with no judged marker (Sign-off of the 1.6 GHz grade, section
+DRC), so release 2.0 is released as signed off. Release 1.3 stays the
+678 ps design, buildable and signed off by the same ``make signoff``.
 
 Release 1.3
 -----------

@@ -127,9 +127,13 @@ fast-compare-lef-faults:
 #                                the draws on 10_recovered never drew, so that
 #                                the two sets take in the whole die
 FAST_DRC_SEEDS ?= default 1 4 8 11 12 13 17 20 21 26 35 36 40 42 43 51 52 135 151 162 174 270 5003
-# Chosen greedily from draws read by flow/drc_screen.py (runs/fast_drc_draws.txt),
-# each for the most required windows not yet drawn; they do not cover them all yet
-FAST_DRC_SEEDS_SPARES ?= 17 18 68 110 144 34 95 336 114 31 196 2 105 88 69
+# Chosen from draws read by flow/drc_screen.py (runs/fast_drc_draws.txt), each
+# for the most required windows not yet drawn; the last 13 are the fewest, by
+# an exhaustive search over the draws screened by then, that draw the windows
+# which the first 28 left
+FAST_DRC_SEEDS_SPARES ?= 17 18 68 110 144 34 95 336 114 31 196 2 105 88 69 \
+  191 142 150 145 72 233 54 187 335 30 107 170 185 405 53 87 437 409 \
+  203 428 7 115 326 221 101 462
 
 .PHONY: fast-drc-cover fast-drc-cover-spares
 fast-drc-cover:

@@ -145,9 +145,9 @@ The draw of a seed depends on the layout, but the spares left it as it was
 for every seed tried on both, so the seeds were chosen from draws read
 without running the deck: ``flow/drc_screen.py`` starts a run, waits until
 its clips are written and its deck has started, lists the windows and stops
-it, in about 3 minutes on one core. The draws of 60 seeds read so, and seed 17 from its full run, are in
-``runs/fast_drc_draws.txt``, and for the 14 seeds that also had a full run
-both lists are the same. Each full run was chosen for the most required
+it, in about 3 minutes on one core. Run ``drc-screen-fast`` read the draws of 60 seeds so, and
+for the 14 of them that also had a full run both lists are the same. Each
+full run was chosen for the most required
 windows not yet drawn. Given a configuration that does not exist, the
 screen stops with ``the run of seed 1 ended (exit 2) before its deck
 started``.
@@ -155,8 +155,32 @@ started``.
 Run ``drc-fast-spares`` is the 15 full runs on ``12_spares``
 (``spares.gds``) at 5429ee9 to 3cf528d (no input of the check changed
 between them): seeds 17, 18, 68, 110, 144, 34, 95, 336, 114, 31, 196, 2,
-105, 88 and 69, each PASS. They drew 226 of the 282 required windows
-(``runs/fast_spares_drc_windows.txt``), so 56 windows of the grade's final
-layout, most of them at the die's edges and over the SRAMs, are not yet
-drawn, and the grade's DRC is not complete. The screened draws cover every
-one of them, with about 30 more full runs.
+105, 88 and 69, each PASS. They drew 226 of the 282 required windows.
+
+Run ``drc-fast-spares-2`` is 26 more full runs on the same layout and GDS at
+4814b31 (the check's inputs unchanged; the working build's ``12_spares``
+DEF still equals the release build's of run ``release-5``, sha256
+compared), three at a time at four threads,
+each PASS in 871 to 1,086 s with no marker of a rule that the check judges:
+seeds 191, 142, 150, 145, 72, 233, 54, 187, 335, 30, 107, 170 and 185, each
+for the most required windows not yet drawn, and then 405, 53, 87, 437,
+409, 203, 428, 7, 115, 326, 221, 101 and 462, the fewest that an exhaustive
+search over the screened draws found for the 19 windows left (run
+``drc-screen-fast-2`` screened 150 more seeds, 400 to 549, for that). Every
+full run drew the windows that its screen had read.
+
+The 41 runs of ``make fast-drc-cover-spares`` (``FAST_DRC_SEEDS_SPARES``)
+draw all 282 required windows and 558 of the die's 616 on ``12_spares``
+(``runs/fast_spares_drc_windows.txt``). The other 58 were drawn on
+``10_recovered`` by ``drc-fast`` and hold the same shapes in ``12_spares``,
+so every window of the grade's final layout has been drawn and none has a
+judged marker. Each run's note counts markers of the 14 rules that stock
+blocks break too, which the check does not judge.
+
+``runs/fast_drc_draws.txt`` holds the draws of the 210 screened seeds and of
+seed 17's full run, written by ``make fast-drc-draws``
+(``flow/drc_draws.py``), which fails where a seed's full run and its screen
+list different windows: given seed 191's screen and a copy of its full
+run's list with one window changed, it stopped with ``seed 191 draws other
+windows in its full run than in its screen``. The 40 seeds with both lists
+agree.
