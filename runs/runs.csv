@@ -107,3 +107,4 @@ drc-fast-spares,5429ee9..3cf528d,drc,,,,,0,,,"make fast-drc-cover-spares on the 
 drc-screen-fast,5429ee9..3cf528d,drc (draw only),,,,,,,,"flow/drc_screen.py on 12_spares: the draws of 60 seeds read without the deck (runs/fast_drc_draws.txt, with seed 17 from its full run); for the 14 seeds with a full run too, both lists are the same"
 drc-screen-fast-2,4814b31,drc (draw only),,,,,,,,"flow/drc_screen.py on 12_spares: the draws of 150 more seeds (400 to 549) read without the deck; runs/fast_drc_draws.txt (make fast-drc-draws) now 211 seeds, and the 40 seeds with a full run too list the same windows in both"
 drc-fast-spares-2,4814b31,drc,,,,,0,,,"make fast-drc-cover-spares on the grade's 12_spares: 26 more seeded draws (191 142 150 145 72 233 54 187 335 30 107 170 185 405 53 87 437 409 203 428 7 115 326 221 101 462), each PASS in 871 to 1086 s with no judged marker; with drc-fast-spares all 282 required windows drawn (558 of 616 on 12_spares, the other 58 unchanged since 10_recovered and drawn there)"
+ci-16,6a037e1,9_eco,,,,,,,,".ci/run in a clean clone with an empty HOME on an idle machine: exit 0 in 606 s (both flows through the timing ECO, equivalence, early sign-off and function checks of every configuration)"
