@@ -11,7 +11,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Scan enable
 if {$scan_enable ne "free"} {
-  # scan_en stays at 0 in functional mode and at 1 while the chains shift.
+  # scan_en stays at 0 in functional mode. Shift mode and the layout flow
+  # leave it free.
   set_case_analysis $scan_enable [get_ports scan_en]
 }
 

@@ -269,8 +269,11 @@ Clocks, reset and modes
 
 There is one clock, ``clk``, entering at the northwest corner, with two
 modes. In ``func`` it runs at 678 ps with 20 ps setup and 8 ps hold
-uncertainty. In ``shift`` the same pin runs at 5 ns with ``scan_en`` held at
-1. Capture runs in ``func``. There are no timing exceptions in either mode.
+uncertainty, and ``scan_en`` is held at 0. In ``shift`` the same pin runs at
+5 ns and ``scan_en`` is left free: it is high while the chains shift and
+changes within its 2.5 ns budget before and after a capture edge, so the
+mode times the chains, the capture paths and the paths from ``scan_en``
+together. There are no timing exceptions in either mode.
 
 ``rst_n`` is synchronous and active low. It is registered at the pin and
 then once more in each unit before it reaches the control registers. The
@@ -649,12 +652,16 @@ places, so insertion delay and skew stay those of release 1.2.
 Timing exceptions
 -----------------
 
-There are none in the sign-off constraints of either mode. The layout flow
-alone times ``scan_en`` as a multicycle path of four cycles for setup,
-because it is held at 0 in functional mode and has half of the 5 ns shift
-period. Four functional cycles leave 2,712 - 340 = 2,372 ps after its
-budget, which is less than the 2,500 ps that shift mode allows, so the flow's
-bound is the tighter one and sign-off times shift mode itself.
+There are none in the sign-off constraints of either mode. Sign-off times
+``scan_en`` in shift mode, where it is free, from its 2.5 ns budget to the
+SE pins of the scan flip-flops and clock gates and to the SRAM enables
+(the enable AND NOT ``scan_en`` in the bank and table wrappers), for setup
+at SS and hold at FF and SS. The layout flow times it as a multicycle path
+of four cycles for setup and three for hold, because it is held at 0 in
+functional mode and has half of the 5 ns shift period. Four functional
+cycles leave 2,712 - 340 = 2,372 ps after its budget (2,500 - 340 = 2,160 ps
+for the 1.6 GHz grade), which is less than the 2,500 ps that shift mode
+allows, so the flow's bound is the tighter one.
 
 The 1.6 GHz grade
 -----------------
