@@ -172,16 +172,37 @@ vt-mix: $(LAYOUT_DIR)/9_eco.odb
 early: $(LAYOUT_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def
 
+# Slack gates: every setup and hold figure of a stage's report, each against
+# its sign-off item in signoff/pending
+GATE_DESIGN ?= garcinia_ntt
+SLACK_GATE   = $(PYTHON) flow/slack_gate.py --design $(GATE_DESIGN)
+
+.PHONY: cts-gate route-gate finish-gate stage-gates gate-faults
 place-gate: $(LAYOUT_DIR)/4_place.odb
-	$(PYTHON) flow/slack_gate.py place $(LAYOUT_DIR)/reports/place.rpt
+	$(SLACK_GATE) place $(LAYOUT_DIR)/reports/place.rpt
+
+cts-gate: $(LAYOUT_DIR)/5_cts.odb
+	$(SLACK_GATE) cts $(LAYOUT_DIR)/reports/cts_timing.rpt
+
+route-gate: $(LAYOUT_DIR)/7_route.odb
+	$(SLACK_GATE) global_route $(LAYOUT_DIR)/reports/global_route.rpt
+
+finish-gate: $(LAYOUT_DIR)/8_final.odb
+	$(SLACK_GATE) final $(LAYOUT_DIR)/reports/final.rpt
 
 eco-gate: $(LAYOUT_DIR)/9_eco.odb
-	$(PYTHON) flow/slack_gate.py eco $(LAYOUT_DIR)/reports/9_eco.rpt
+	$(SLACK_GATE) eco $(LAYOUT_DIR)/reports/9_eco.rpt
+
+stage-gates: place-gate cts-gate route-gate finish-gate eco-gate
+
+# The gate against good and bad reports of each kind
+gate-faults:
+	$(PYTHON) tests/gates/bad_reports.py
 
 # Continuous integration
 # Sign-off's function group on the RTL and on the patched copies, the models
 # and unit benches, and the flow at full size through the timing ECO, with the
-# early sign-off on its placed DEF. The stages that start from the routed
+# early sign-off on its placed DEF and the slack gates after each stage. The stages that start from the routed
 # database (10_recovered and later) are left to make signoff.
 SIGNOFF_CONFIG ?= signoff/garcinia_ntt.toml
 
@@ -206,7 +227,7 @@ equivalence-recovered: $(LAYOUT_DIR)/10_recovered.odb
 	$(EQUIVALENCE) $(LAYOUT_DIR)/10_recovered.v $(SYNTH_DIR)/hints build/equivalence-recovered
 
 recover-gate: $(LAYOUT_DIR)/10_recovered.odb
-	$(PYTHON) flow/slack_gate.py recover $(LAYOUT_DIR)/reports/10_recovered.rpt
+	$(SLACK_GATE) recover $(LAYOUT_DIR)/reports/10_recovered.rpt
 
 # The function checks run one after another in a make of their own, beside
 # the two flows, the 678 ps design's and the 1.6 GHz grade's, each at four
@@ -220,9 +241,10 @@ ci:
 	  function-checks-fast > build/ci-function-checks.log 2>&1 & checks=$$!; \
 	{ $(MAKE) --no-print-directory fast-place && \
 	  $(MAKE) --no-print-directory -j 2 -O fast-eco ci-fast-placed && \
+	  $(MAKE) --no-print-directory fast-stage-gates && \
 	  $(MAKE) --no-print-directory fast-equivalence FAST_FINAL=9_eco; } > build/ci-fast.log 2>&1 & fast=$$!; \
-	$(MAKE) --no-print-directory -j 3 -O model schedule unit place check-floorplan place-gate early \
-	  route eco eco-gate equivalence; flow_status=$$?; \
+	$(MAKE) --no-print-directory -j 3 -O model schedule unit gate-faults place check-floorplan place-gate early \
+	  cts-gate route-gate finish-gate eco eco-gate equivalence; flow_status=$$?; \
 	wait $$fast; fast_status=$$?; \
 	wait $$checks; check_status=$$?; \
 	cat build/ci-fast.log build/ci-function-checks.log; \

@@ -138,4 +138,4 @@ runs/eco_after.png: flow/picture_eco.tcl FORCE
 	$(call eco_picture,$(LAYOUT_DIR)/11_error_clear.def,$$(grep -o 'eco_error_clear_cell_[0-9]*' $(LAYOUT_DIR)/11_error_clear.def | sort -u),0,11_error_clear: cells that the ECO adds)
 
 eco-gate-error-clear: $(LAYOUT_DIR)/11_error_clear.odb
-	$(PYTHON) flow/slack_gate.py error_clear $(LAYOUT_DIR)/reports/11_error_clear.rpt
+	$(SLACK_GATE) error_clear $(LAYOUT_DIR)/reports/11_error_clear.rpt

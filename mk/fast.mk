@@ -107,6 +107,12 @@ fast-early: fast-place
 function-checks-fast: fast-src
 	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function-fast
 
+# Slack gates of the grade's stages through the timing ECO, under its own
+# sign-off items
+.PHONY: fast-stage-gates fast-recover-gate
+fast-stage-gates fast-recover-gate: fast-%: $(FAST_SYNTH)/garcinia_ntt.v
+	$(MAKE) --no-print-directory $(FAST_LAYOUT_VARS) GATE_DESIGN=garcinia_ntt_fast $*
+
 # CI's checks of the grade's placed database, which read its files only, so
 # that they can run beside the stages that follow
 .PHONY: ci-fast-placed
