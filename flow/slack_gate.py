@@ -9,6 +9,11 @@ from pathlib import Path
 # Figures that each stage's report must give, as (kind, corner). The flow
 # times its own functional mode (scan_en free) with the slow and fast corners
 # loaded together, so a figure without a corner is the worst of both.
+# Figures of the routed and extracted layout stand for sign-off's slack items.
+# Those of placement, the clock tree and global routing are estimates, which
+# sign-off never sees, so their rows are the project's own
+# (layout_NAME:STAGE:ITEM) and sign-off does not read them.
+ESTIMATES = {"place", "cts", "global_route"}
 STAGES = {
     "place": [("setup", "*")],
     "cts": [("setup", "*"), ("hold", "*")],
@@ -85,7 +90,10 @@ def main():
     keys = pending_keys(args.pending)
     failed = []
     for kind, corner in STAGES[args.stage]:
-        item = f"{args.design}:slack:{kind}/{args.mode}/{corner}"
+        if args.stage in ESTIMATES:
+            item = f"layout_{args.design}:{args.stage}:{kind}/{args.mode}/{corner}"
+        else:
+            item = f"{args.design}:slack:{kind}/{args.mode}/{corner}"
         where = "the worst of SS and FF" if corner == "*" else corner
         if (kind, corner) not in figures:
             failed.append(f"{label}: no {kind} figure at {where} in {args.report}")
