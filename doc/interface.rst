@@ -222,8 +222,8 @@ Buffers and ordering
 
 The engine has two buffers of 256 columns. A buffer takes floor(256/C) whole
 groups of one setup. It is closed for compute when it is full, when the last
-group of its setup has arrived, or when a pass setup or table write arrives
-after some of its groups. Buffers are computed and returned in the order they
+group of its setup has arrived, or when a valid pass setup or table write
+arrives after some of its groups. Buffers are computed and returned in the order they
 were filled.
 
 The outcomes where two requests meet on one resource:
@@ -242,9 +242,10 @@ Table write against twiddle reads   the write waits until every buffer
                                     ``in_ready`` falls once the queue is
                                     full; groups before the write use the
                                     old values, groups after it the new ones
-Pass setup against buffers          a setup closes the buffer being filled
-                                    and is taken at once; every closed buffer
-                                    keeps the setup that it was filled under
+Pass setup against buffers          a valid setup closes the buffer being
+                                    filled and is taken at once; every closed
+                                    buffer keeps the setup that it was filled
+                                    under
 Setup with another ``to_fabric``    the buffer that it closes keeps the
 closing a buffer                    earlier setup's bit; the new bit applies
                                     from the next group on
@@ -283,8 +284,9 @@ such a data beat at once, while the write still waits, so there it sets
 ``in_data`` and ``in_type`` are ignored while ``in_valid`` is low.
 
 When nothing is queued and no buffer is closed or in compute, ``in_ready`` is
-1. It falls only while the input queue is full, which happens when both
-buffers are busy or a table write is waiting. The queue holds three beats,
+1. It falls while the input queue is full, which happens when both buffers
+are busy or a table write is waiting. It also falls for a cycle or two while
+a fill waits for a bank that compute or drain uses. The queue holds three beats,
 so up to three beats are taken behind a waiting write before ``in_ready``
 falls.
 
@@ -294,13 +296,14 @@ Throughput
 A buffer of B column blocks takes 64B cycles of compute, one 16-row, 8-column
 block every 64 cycles. While one buffer is computed, the other is drained
 (16B egress beats) and then refilled (16B ingress beats). Full throughput
-therefore needs the drain and the refill together to fit in 64B cycles less
-the pipeline latency of about 30 cycles. With ports that move one beat every
-cycle this holds with half of the compute time to spare. A fabric that moves
-one beat every two cycles on each port leaves no margin and falls short by
-the latency at every buffer, so the sustained rate that the block needs on
-each port is at least one beat every two cycles, in bursts of 16B beats, with
-ready and valid high most of that time.
+therefore needs the drain and the refill together to fit in about 64B
+cycles. With ports that move one beat every cycle this holds with half of
+the compute time to spare. A fabric that moves one beat every two cycles on
+each port leaves no margin and falls short by about 9 cycles at every buffer
+of 32 blocks (64.3 cycles a block in simulation, run ``throughput-rates-1``),
+so the sustained rate that the block needs on each port is at least one beat
+every two cycles, in bursts of 16B beats, with ready and valid high most of
+that time.
 
 Reset
 -----

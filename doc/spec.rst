@@ -75,7 +75,7 @@ empty again. While one buffer is computed, the other is drained to the
 emitter and then refilled from ingress. A buffer is refilled only after its
 drain has read every word, and drained only after its last write-back. It is
 closed when it is full, when the last group of its setup has arrived, or when
-a pass setup or a table write arrives after some of its groups.
+a valid pass setup or a table write arrives after some of its groups.
 
 From release 1.3 the setup's ``to_fabric`` bit travels with the buffer like
 its other fields. Ingress holds it in a setup register (``to_fabric``),
@@ -219,21 +219,25 @@ closely follow drain, because fill goes row by row and drain goes column
 block by column block, so the two run one after the other and the ports must
 move 32B beats in a little less than 64B cycles.
 
-The schedule model gives these steady-state figures, in cycles per 16 x 8
-block, with a loop of 11:
+The ports reach these steady-state figures, in cycles per 16 x 8 block,
+measured in simulation of release 1.3's RTL from the first output beat of
+the fourth buffer to that of the tenth (run ``throughput-rates-1``, ``make
+throughput-rates``). At one beat every two cycles ``in_valid`` is offered
+and ``out_ready`` is high on every second cycle, and the two phases of
+``out_ready`` give 64.28 and 64.25 at B = 32:
 
 =========================  =====================  ==========================
 Buffer                     one beat every cycle   one beat every two cycles
 =========================  =====================  ==========================
-B = 32, one group of 256   64.0                   67.6
-B = 32, 32 groups of 8     64.0                   66.4
-B = 1, one group of 8      73.0                   79.3
+B = 32, one group of 256   64.0                   64.3
+B = 32, 32 groups of 8     64.0                   64.3
+B = 1, one group of 8      73.0                   79.0
 =========================  =====================  ==========================
 
-The fabric must therefore run each port at close to one beat a cycle during
-a buffer's drain and refill. At one beat every two cycles the engine falls
-short by the latency at every buffer, and at one beat every four cycles it
-gives 96 cycles per block or more.
+The fabric must therefore move at least one beat every two cycles on each
+port during a buffer's drain and refill. At that rate the engine falls short
+by about 9 cycles at every buffer of 32 blocks, and at one beat every four
+cycles it gives 96 cycles per block or more.
 
 Units
 -----
@@ -774,10 +778,16 @@ Throughput of the grade
 Cycles per 16 x 8 block    678 ps, 1 beat   625 ps, 1 beat   625 ps, 1 beat
                            a cycle          a cycle          in 2 cycles
 =========================  ===============  ===============  ===============
-B = 32, one group of 256   64.0             64.0             66.0
-B = 32, 32 groups of 8     64.0             64.0             66.5
-B = 1, one group of 8      73.0             76.0             82.9
+B = 32, one group of 256   64.0             64.0             64.3
+B = 32, 32 groups of 8     64.0             64.0             64.3
+B = 1, one group of 8      73.0             76.0             82.5
 =========================  ===============  ===============  ===============
+
+The figures are measured as those of the 678 ps design, on the grade's RTL
+(run ``throughput-rates-1``). With one block a buffer and one beat every two
+cycles, the grade's buffers take 76, 88, 76 and 90 cycles in turn, so the
+window of six buffers gives 82.3 or 82.7 with the two phases of
+``out_ready``, and 82.5 over every four buffers.
 
 A block still takes 64 cycles in steady state, so the grade moves 8.5%
 more blocks a second than the 678 ps design. A single-block buffer takes 3

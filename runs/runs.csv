@@ -108,3 +108,4 @@ drc-screen-fast,5429ee9..3cf528d,drc (draw only),,,,,,,,"flow/drc_screen.py on 1
 drc-screen-fast-2,4814b31,drc (draw only),,,,,,,,"flow/drc_screen.py on 12_spares: the draws of 150 more seeds (400 to 549) read without the deck; runs/fast_drc_draws.txt (make fast-drc-draws) now 211 seeds, and the 40 seeds with a full run too list the same windows in both"
 drc-fast-spares-2,4814b31,drc,,,,,0,,,"make fast-drc-cover-spares on the grade's 12_spares: 26 more seeded draws (191 142 150 145 72 233 54 187 335 30 107 170 185 405 53 87 437 409 203 428 7 115 326 221 101 462), each PASS in 871 to 1086 s with no judged marker; with drc-fast-spares all 282 required windows drawn (558 of 616 on 12_spares, the other 58 unchanged since 10_recovered and drawn there)"
 ci-16,6a037e1,9_eco,,,,,,,,".ci/run in a clean clone with an empty HOME on an idle machine: exit 0 in 606 s (both flows through the timing ECO, equivalence, early sign-off and function checks of every configuration)"
+throughput-rates-1,0b4e583,bench (RTL),,,,,,,,"make throughput-rates on the RTL of release 1.3 (678 ps) and the grade (625 ps): 30 runs pass, every beat checked; cycles per block at one beat every two cycles 64.28/64.25 (two phases of out_ready) for B = 32 at 256 and at 8 columns on both, 79.0 for B = 1 at 678 ps and 82.67/82.33 at 625 ps (82.5 over four buffers); 64.0, 64.0, 73.0 and 76.0 at one beat a cycle; 96 and 100/102 at one in four; 64.00 with an error clear after every group; in_ready low 576 of 4632 refill cycles (1.3) and 552 of 4608 (2.0), never two in a row; an invalid setup between groups sets in_error and closes no buffer; make throughput-bad-inputs 10 of 10"
