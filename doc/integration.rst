@@ -194,7 +194,9 @@ File                        Contents and use at the chip top
 ``garcinia_ntt_ff.lib``     the same at FF (0.77 V, 0 C)
 ``garcinia_ntt_func.sdc``   the block's functional constraints as plain SDC,
                             for flat timing of the block inside the top
-``garcinia_ntt_shift.sdc``  the same for scan shift
+``garcinia_ntt_shift.sdc``  the same for scan shift at 5 ns, with ``scan_en``
+                            free, so that its paths to the SE pins and SRAM
+                            enables are timed against its 2.5 ns budget
 ==========================  ===================================================
 
 The SRAMs are empty cells in the GDS, as they are in the kit, and the chip's
