@@ -255,7 +255,8 @@ clean:
 
 # Sign-off of the whole design from this checkout, with the project's own
 # checks beside it: clock insertion and skew, scan shift through every chain,
-# the netlist after reset, and the routed netlist against the RTL. The closed
+# the netlist after reset, the routed netlist against the RTL, and the paths
+# from scan_en on each sign-off run's layout. The closed
 # layout is signed off first, then the Vt-recovered one (release 1.0), then
 # the error clear ECO on it (release 1.1), under the same limits, and the
 # hand-off views are written from the ECO's layout.
@@ -288,11 +289,13 @@ signoff-678: signoff-closed .WAIT signoff-recovered .WAIT signoff-error-clear .W
 signoff-closed: eco gds check-floorplan vt-mix clock-report equivalence
 	$(MAKE) scan-check reset-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt
+	$(MAKE) --no-print-directory scan-en-slack SCAN_EN_RUN=$(SIGNOFF_RUNS)/garcinia_ntt
 
 signoff-recovered: signoff-closed recover recovered-gds equivalence-recovered
 	$(MAKE) clock-report CLOCK_DESIGN=10_recovered
 	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/10_recovered.odb
 	signoff run $(RECOVERED_CONFIG) -j $(SIGNOFF_JOBS) $(RECOVERED_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_recovered
+	$(MAKE) --no-print-directory scan-en-slack SCAN_EN_RUN=$(SIGNOFF_RUNS)/garcinia_ntt_recovered
 	$(MAKE) vt-report
 
 signoff-error-clear: signoff-recovered eco-error-clear error-clear-gds equivalence-error-clear
@@ -301,6 +304,7 @@ signoff-error-clear: signoff-recovered eco-error-clear error-clear-gds equivalen
 	$(PYTHON) flow/eco_windows.py $(LAYOUT_DIR)/10_recovered.def $(LAYOUT_DIR)/11_error_clear.def \
 	  --nets $(ECO_DIR)/rewired.txt --windows $(ECO_DIR)/changed.txt
 	signoff run $(ERROR_CLEAR_CONFIG) -j $(SIGNOFF_JOBS) $(ERROR_CLEAR_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_error_clear
+	$(MAKE) --no-print-directory scan-en-slack SCAN_EN_RUN=$(SIGNOFF_RUNS)/garcinia_ntt_error_clear
 	$(MAKE) vt-report-error-clear
 
 # Release 1.2 needs release 1.1's layout, not its sign-off, so it can be
@@ -309,6 +313,7 @@ signoff-spares: eco-error-clear spares spares-gds equivalence-spares check-spare
 	$(MAKE) clock-report CLOCK_DESIGN=12_spares
 	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/12_spares.odb
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_spares
+	$(MAKE) --no-print-directory scan-en-slack SCAN_EN_RUN=$(SIGNOFF_RUNS)/garcinia_ntt_spares
 	$(MAKE) vt-report-spares
 
 # Release 1.3 needs release 1.2's layout and the fix map, which make
@@ -318,6 +323,7 @@ signoff-to-fabric: spares fix-map to-fabric to-fabric-gds equivalence-to-fabric 
 	$(MAKE) scan-check reset-check CHECK_LAYOUT=$(LAYOUT_DIR)/13_to_fabric.odb \
 	  SCAN_REPORT=$(LAYOUT_DIR)/reports/13_to_fabric_chains.rpt
 	signoff run $(TO_FABRIC_CONFIG) -j $(SIGNOFF_JOBS) $(TO_FABRIC_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_to_fabric
+	$(MAKE) --no-print-directory scan-en-slack SCAN_EN_RUN=$(SIGNOFF_RUNS)/garcinia_ntt_to_fabric
 	$(MAKE) vt-report-to-fabric
 
 # The 1.6 GHz grade, in a build folder of its own, with its own checks and
@@ -333,6 +339,7 @@ signoff-fast: fast-layout to-fabric
 	$(MAKE) fast-check-floorplan fast-check-spares fast-check-spares-faults fast-clock-report \
 	  fast-reset-check fast-equivalence
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(FAST_FLAGS) --out $(SIGNOFF_RUNS)/garcinia_ntt_fast
+	$(MAKE) --no-print-directory scan-en-slack SCAN_EN_RUN=$(SIGNOFF_RUNS)/garcinia_ntt_fast SCAN_EN_SDC=constraints/fast_shift.sdc
 	$(MAKE) fast-handoff
 
 release-fast: signoff-fast
