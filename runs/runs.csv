@@ -111,3 +111,5 @@ ci-16,6a037e1,9_eco,,,,,,,,".ci/run in a clean clone with an empty HOME on an id
 throughput-rates-1,0b4e583,bench (RTL),,,,,,,,"make throughput-rates on the RTL of release 1.3 (678 ps) and the grade (625 ps): 30 runs pass, every beat checked; cycles per block at one beat every two cycles 64.28/64.25 (two phases of out_ready) for B = 32 at 256 and at 8 columns on both, 79.0 for B = 1 at 678 ps and 82.67/82.33 at 625 ps (82.5 over four buffers); 64.0, 64.0, 73.0 and 76.0 at one beat a cycle; 96 and 100/102 at one in four; 64.00 with an error clear after every group; in_ready low 576 of 4632 refill cycles (1.3) and 552 of 4608 (2.0), never two in a row; an invalid setup between groups sets in_error and closes no buffer; make throughput-bad-inputs 10 of 10"
 rel6-flow,5299f4a,13_to_fabric,+13.7,0,+7.1,55 tracks (global),0,,,"make -j2 signoff THREADS=4 SIGNOFF_JOBS=6 in a clean clone of 5299f4a, stopped in sign-off: every stage of both flows rebuilt from synthesis in 16 minutes; the 9_eco DEFs of both flows and the grade's 10_recovered DEF equal the earlier builds' (sha256 e8c85019..., bb1f0097..., a2b4846a...); 678 ps stage reports: place +28.8, clock tree +28.9 / hold +6.2, global route -0.2 / hold +7.2, final +9.1 / hold FF +7.1 SS +17.9, 9_eco +13.7 / +7.1 / +19.8; grade: +40.7, +9.9 / +5.5, +6.4 / +6.4, +17.1 / +6.0 / +14.4, +16.9 / +7.0 / +14.3"
 signoff-28,5299f4a,sign-off,+19.1,0,+7.0,,0,9322.7,49575,"closed 9_eco in the rel6-flow clone, scan_en free in shift mode: SIGNOFF FAIL, 27 passed, failed record only (timed_endpoints 57068 against 47338 recorded: the SE pins and SRAM enables are now timed); lock not applicable, since the clone had no lock folder beside it; shift mode's worst setup is scan_en into an SRAM enable, +1.374 ns at SS, and its worst scan_en hold +45.5 ps at FF"
+ci-17,f66359c,9_eco,+13.7,0,+7.1,,0,,,".ci/run in a clean clone with an empty HOME, beside two timing-only sign-off runs: exit 0 in 772 s; the slack gates after every stage of both flows (678 ps global-route setup -0.2 ps passed as listed in signoff/pending, every other figure positive), the gate against 21 written reports, and the function checks of every configuration"
+record-timing,4b05801,sign-off (timing),,,,,,,,"signoff run --only timing --record on each of the six configurations in the rel6-flow build, two at a time: the timing group passes on every one (8 checks), setup and hold figures unchanged; timed_endpoints renewed in runs/signoff.csv: 57,068 (closed, 1.0, 1.1, 1.2), 57,078 (1.3), 61,012 (grade), from 47,338, 47,346 and 50,492"
