@@ -9,13 +9,31 @@ The newest release comes first below.
 =======  ==================  ============  =======================================
 Release  Stage               Sign-off run  Change
 =======  ==================  ============  =======================================
-2.0      ``12_spares``       release-5     the 625 ps grade with 867 spare and tie
-         (``build/fast``)                  cells
-1.3      ``13_to_fabric``    release-4     bit 9 of the pass setup, in metal alone
+2.0      ``12_spares``       release-7     the 625 ps grade with 867 spare and tie
+         (``build/fast``)    (release-5)   cells
+1.3      ``13_to_fabric``    release-6     bit 9 of the pass setup, in metal alone
+                             (release-4)
 1.2      ``12_spares``       release-3     702 spare cells and 75 tie cells
 1.1      ``11_error_clear``  release-2     the error clear, a functional ECO
 1.0      ``10_recovered``    release-1     the Vt-recovered layout
 =======  ==================  ============  =======================================
+
+Scan enable timed at sign-off
+-----------------------------
+
+Before commit 5299f4a every sign-off configuration held ``scan_en`` at 1
+in shift mode and at 0 in functional mode, so sign-off timed no path from
+it: not the SE pins of the scan flip-flops and clock gates, and not the SRAM
+enables. Shift mode now leaves it free against its 2.5 ns budget at 5 ns
+(the specification, section Timing exceptions), and so does the hand-off
+shift SDC. No layout changed. ``make -j2 signoff`` in one clean checkout of
+commit c33e06a rebuilt every stage, with the 36 DEFs of both flows equal to
+those of a first clean build of 5299f4a (``runs/layout_hashes.txt``) and,
+where a hash was kept, to the earlier releases' builds, and signed off all
+six configurations again. Runs ``release-6`` (release 1.3) and ``release-7``
+(release 2.0) passed the release bars in that build, and ``make
+scan-en-slack`` gives the paths from ``scan_en`` by endpoint kind. The
+record is ``runs/release_6.rst``.
 
 Release 2.0
 -----------

@@ -113,3 +113,11 @@ rel6-flow,5299f4a,13_to_fabric,+13.7,0,+7.1,55 tracks (global),0,,,"make -j2 sig
 signoff-28,5299f4a,sign-off,+19.1,0,+7.0,,0,9322.7,49575,"closed 9_eco in the rel6-flow clone, scan_en free in shift mode: SIGNOFF FAIL, 27 passed, failed record only (timed_endpoints 57068 against 47338 recorded: the SE pins and SRAM enables are now timed); lock not applicable, since the clone had no lock folder beside it; shift mode's worst setup is scan_en into an SRAM enable, +1.374 ns at SS, and its worst scan_en hold +45.5 ps at FF"
 ci-17,f66359c,9_eco,+13.7,0,+7.1,,0,,,".ci/run in a clean clone with an empty HOME, beside two timing-only sign-off runs: exit 0 in 772 s; the slack gates after every stage of both flows (678 ps global-route setup -0.2 ps passed as listed in signoff/pending, every other figure positive), the gate against 21 written reports, and the function checks of every configuration"
 record-timing,4b05801,sign-off (timing),,,,,,,,"signoff run --only timing --record on each of the six configurations in the rel6-flow build, two at a time: the timing group passes on every one (8 checks), setup and hold figures unchanged; timed_endpoints renewed in runs/signoff.csv: 57,068 (closed, 1.0, 1.1, 1.2), 57,078 (1.3), 61,012 (grade), from 47,338, 47,346 and 50,492"
+signoff-29,c33e06a,sign-off,+19.1,0,+7.0,,0,9322.7,49575,"release build: make -j2 signoff THREADS=4 SIGNOFF_JOBS=6 in one clean checkout of c33e06a, scan_en free in shift mode; closed 9_eco: SIGNOFF PASS 29 passed, lock and record compared; scan_en paths (own, on the run's layout and SPEF): setup +1372.4 ps SS and +1883.9 ps FF (SRAM enables), hold +131.0 ps SS and +45.9 ps FF (scan flip-flop SE)"
+signoff-30,c33e06a,sign-off,+8.9,0,+6.9,,0,9322.7,49575,"release build: release 1.0 (10_recovered): SIGNOFF PASS 30 passed, record 17 of 17; scan_en setup +1372.1 SS, +1883.6 FF; hold +130.7 SS, +45.5 FF"
+signoff-31,c33e06a,sign-off,+8.9,0,+6.9,,0,,,"release build: release 1.1 (11_error_clear): SIGNOFF PASS 31 passed, record 17 of 17, faults 4 of 4; scan_en setup +1372.3 SS, +1883.5 FF; hold +131.4 SS, +45.7 FF"
+signoff-32,c33e06a,sign-off,+8.7,0,+6.9,,0,9400.4,48792,"release build: release 1.2 (12_spares): SIGNOFF PASS 31 passed, record 17 of 17, faults 4 of 4; scan_en setup +1372.2 SS, +1883.1 FF; hold +131.4 SS, +45.4 FF"
+signoff-34,c33e06a,sign-off,+0.3,0,+6.9,,0,9987.7,48987,"release build: the grade's 12_spares beside the 678 ps runs: SIGNOFF PASS 31 passed, record 17 of 17, faults 11 of 11; shift setup at SS +1.453 ns; scan_en setup +1452.0 SS, +1924.1 FF (SRAM enables); hold +222.0 SS, +79.4 FF (SRAM enables)"
+release-7,c33e06a,sign-off,+0.3,0,+6.9,,0,9987.7,48987,"signoff run --release on the grade in the release build, own --out, once signoff-34 had ended: SIGNOFF PASS 31 passed, record 17 of 17, faults 11 of 11, frozen 9 of 9, goals 2 of 2, in 2447 s"
+release-6,c33e06a,sign-off,+8.7,0,+6.9,,0,9400.4,49366,"signoff run --release on release 1.3 in the release build, own --out, after release-7 and beside the 678 ps chain (its patched copy, synthesis and GDS made first by make to-fabric-src to-fabric-synth to-fabric-gds in the same checkout): SIGNOFF PASS 31 passed, record 17 of 17, faults 8 of 8, frozen 20 of 20, goals 7 of 7, in 2350 s; scan_en setup +1371.3 SS, +1883.0 FF; hold +130.6 SS, +45.3 FF"
+signoff-33,c33e06a,sign-off,+8.7,0,+6.9,,0,9400.4,49366,"release build: release 1.3 (13_to_fabric), last of the 678 ps chain: SIGNOFF PASS 31 passed, record 17 of 17, faults 8 of 8, frozen 20 of 20, goals 7 of 7; scan_en setup +1371.3 SS, +1883.0 FF; hold +130.6 SS, +45.3 FF; make -j2 signoff exit 0 in 11,215 s with the own checks (6 equivalences EQUIVALENT, scan and reset checks, hand-off views, LEF SAME); hand-off shift SDCs without case analysis"
