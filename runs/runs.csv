@@ -121,3 +121,4 @@ signoff-34,c33e06a,sign-off,+0.3,0,+6.9,,0,9987.7,48987,"release build: the grad
 release-7,c33e06a,sign-off,+0.3,0,+6.9,,0,9987.7,48987,"signoff run --release on the grade in the release build, own --out, once signoff-34 had ended: SIGNOFF PASS 31 passed, record 17 of 17, faults 11 of 11, frozen 9 of 9, goals 2 of 2, in 2447 s"
 release-6,c33e06a,sign-off,+8.7,0,+6.9,,0,9400.4,49366,"signoff run --release on release 1.3 in the release build, own --out, after release-7 and beside the 678 ps chain (its patched copy, synthesis and GDS made first by make to-fabric-src to-fabric-synth to-fabric-gds in the same checkout): SIGNOFF PASS 31 passed, record 17 of 17, faults 8 of 8, frozen 20 of 20, goals 7 of 7, in 2350 s; scan_en setup +1371.3 SS, +1883.0 FF; hold +130.6 SS, +45.3 FF"
 signoff-33,c33e06a,sign-off,+8.7,0,+6.9,,0,9400.4,49366,"release build: release 1.3 (13_to_fabric), last of the 678 ps chain: SIGNOFF PASS 31 passed, record 17 of 17, faults 8 of 8, frozen 20 of 20, goals 7 of 7; scan_en setup +1371.3 SS, +1883.0 FF; hold +130.6 SS, +45.3 FF; make -j2 signoff exit 0 in 11,215 s with the own checks (6 equivalences EQUIVALENT, scan and reset checks, hand-off views, LEF SAME); hand-off shift SDCs without case analysis"
+ci-18,02fe547,9_eco,+13.7,0,+7.1,,0,,,".ci/run in a clean clone with an empty HOME on an idle machine: exit 0 in 782 s, with the slack gates of every stage of both flows, the gate against 21 written reports and the function checks of every configuration"
